@@ -9,6 +9,7 @@ SETTINGS := flow/settings.tcl
 LOAD := flow/load.tcl $(SETTINGS)
 LOAD_CORNERS := flow/load_corners.tcl flow/settings_route.tcl $(SETTINGS)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STA := sta -no_init -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place timing check ci-place test-floorplan-bad clean FORCE
@@ -186,11 +187,23 @@ $(VIEWS)/cutter_cfr_shift.sdc: flow/views.tcl $(LOAD_CORNERS) constraints/shift.
 	MODE=shift VIEW_DIR=$(@D) DB_IN=$(BUILD)/final/final.odb $(OPENROAD) flow/views.tcl > $(@D)/views_shift.log 2>&1 \
 	  || { tail -20 $(@D)/views_shift.log; exit 1; }
 
-# One session per corner: with both loaded, the fast model takes the slow clock-to-output
-$(VIEWS)/cutter_cfr_%.lib: flow/liberty.tcl $(LOAD_CORNERS) constraints/func.sdc $(BUILD)/final/final.odb $(VIEWS)/cutter_cfr_func.sdc
-	@mkdir -p $(@D)
-	CORNER=$* VIEW_DIR=$(@D) DB_IN=$(BUILD)/final/final.odb $(OPENROAD) flow/liberty.tcl > $(@D)/liberty_$*.log 2>&1 \
-	  || { tail -20 $(@D)/liberty_$*.log; exit 1; }
+# One session per corner: with both loaded, the fast model takes the slow
+# clock-to-output. The model is written without OCV, and the block's derated
+# port timing then replaces its checks and its clock-to-output: the late side
+# at SS for setup, the early side at FF for hold.
+$(VIEWS)/cutter_cfr_%.lib: flow/liberty.tcl flow/port_timing.tcl flow/liberty_ocv.py $(LOAD_CORNERS) constraints/func.sdc $(BUILD)/final/final.odb $(VIEWS)/cutter_cfr_func.sdc
+	@mkdir -p $(VIEWS)/liberty
+	CORNER=$* WORK_DIR=$(VIEWS)/liberty SPEF=$(@D)/cutter_cfr.spef DB_IN=$(BUILD)/final/final.odb \
+	  $(OPENROAD) flow/liberty.tcl > $(VIEWS)/liberty/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/liberty/liberty_$*.log; exit 1; }
+	ROLE=block CORNER=$* SPEF=$(@D)/cutter_cfr.spef DB_IN=$(BUILD)/final/final.odb TABLE=$(VIEWS)/liberty/block_$*.txt \
+	  $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/liberty/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/liberty/block_$*.log; exit 1; }
+	ROLE=model CORNER=$* LIB=$(VIEWS)/liberty/nominal_$*.lib NETLIST=$(@D)/cutter_cfr.v TABLE=$(VIEWS)/liberty/nominal_$*.txt \
+	  $(STA) flow/port_timing.tcl > $(VIEWS)/liberty/nominal_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/liberty/nominal_$*.log; exit 1; }
+	python3 flow/liberty_ocv.py $(VIEWS)/liberty/nominal_$*.lib $(VIEWS)/liberty/block_$*.txt $(VIEWS)/liberty/nominal_$*.txt \
+	  $(if $(filter ff,$*),early,late) $@
 
 views: $(VIEW_FILES)
 

@@ -2,7 +2,7 @@
 # Each check-NAME runs one script, and each check-NAME-bad passes only when
 # that script refuses its bad input for the expected reason.
 CHECKS_OUT := build/checks
-CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates
+CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
 
@@ -72,3 +72,14 @@ check-latency-gates:
 
 check-latency-gates-bad:
 	$(call expect_refusal,REPORT=tests/cases/checks_latency/report.json NETLISTS= scripts/check_latency_gates.py,latency gates failed run,$(CHECKS_OUT)/latency_bad/check.log,^FAIL latency gates: final/test=latency.offset=3 is fail)
+
+# LIBERTY AGAINST THE BLOCK, LEF AGAINST THE PIN PLAN
+check-views:
+	@OUT=$(CHECKS_OUT)/views scripts/check_views.sh
+
+check-views-bad:
+	@python3 scripts/views_bad_case.py build/views tests/cases/checks_views/edits.txt $(CHECKS_OUT)/views_bad/views
+	$(call expect_refusal,OUT=$(CHECKS_OUT)/views_bad VIEWS=$(CHECKS_OUT)/views_bad/views scripts/check_views.sh,views edited model and abstract,$(CHECKS_OUT)/views_bad/check.log,^FAIL (liberty ss: duc_i0.7. setup|lef: pin dac_valid))
+	@for reason in 'liberty ss: duc_i0.7. setup' 'lef: pin dac_valid'; do \
+	  grep -qE "^FAIL $$reason" $(CHECKS_OUT)/views_bad/check.log || { echo "FAIL views edited model and abstract: $$reason was not refused"; exit 1; }; \
+	done

@@ -1,0 +1,97 @@
+# Timing at the ports, of the routed block (ROLE block) or of its Liberty model (ROLE model), at one corner
+set role $::env(ROLE)
+set corner $::env(CORNER)
+set table $::env(TABLE)
+
+# DESIGN
+if {$role eq "block"} {
+  set ::env(CORNER) $corner
+  source flow/load_corners.tcl
+  read_db $::env(DB_IN)
+  read_spef $::env(SPEF)
+} else {
+  set top cutter_cfr
+  read_liberty $::env(LIB)
+
+  # One instance of the model, its pins tied to ports of the same names
+  set source [open $::env(NETLIST)]
+  set text [read $source]
+  close $source
+  set start [string first "module $top " $text]
+  set body [string range $text $start [string first "endmodule" $text $start]]
+  set names {}
+  set declarations {}
+  set connections {}
+  foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $body] {
+    lappend names $name
+    lappend declarations "  $direction $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  if {$start < 0 || [llength $names] == 0} {
+    error "no ports of $top in $::env(NETLIST)"
+  }
+  set wrapper [file rootname $table].v
+  set file [open $wrapper w]
+  puts $file "module model_top ([join $names {, }]);"
+  puts $file [join $declarations "\n"]
+  puts $file "  $top u_block ([join $connections {, }]);"
+  puts $file "endmodule"
+  close $file
+  read_verilog $wrapper
+  link_design model_top
+}
+
+# CONSTRAINTS
+# Clocks at their ports through the built tree, functional case analysis and
+# loads, no driving cell. Ports take zero delay and the clocks no
+# uncertainty, so each figure is the port's own requirement or arrival.
+# The block is timed with the functional derates. The model is timed as it
+# stands, since its arcs are meant to carry them.
+create_clock -name clk -period 813.8 [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_load 5 [all_outputs]
+set_load 10 [get_ports dac_*]
+if {$role eq "block"} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_timing_derate -early -cell_delay 0.9 [get_lib_cells */fakeregfile_*]
+  set_timing_derate -late -cell_delay 1.1 [get_lib_cells */fakeregfile_*]
+}
+
+# Address bits 1 and 0 and apb_penable are not read
+set core_inputs [get_ports duc_*]
+set apb_inputs [get_ports {apb_psel apb_pwrite apb_paddr[*] apb_pwdata*}]
+set core_outputs [get_ports dac_*]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay 0 -clock clk $core_inputs
+set_input_delay 0 -clock apb_pclk $apb_inputs
+set_output_delay 0 -clock clk $core_outputs
+set_output_delay 0 -clock apb_pclk $apb_outputs
+
+# TABLE
+# Setup and hold requirement of each input against its clock pin, and the
+# latest and earliest clock-to-output of each output
+set file [open $table w]
+foreach {kind period ports} [list input 813.8 $core_inputs input 10000 $apb_inputs \
+    output 813.8 $core_outputs output 10000 $apb_outputs] {
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {$name in {apb_paddr[0] apb_paddr[1]}} continue
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      error "$name is not timed: slack $late and $early"
+    }
+    if {$kind eq "input"} {
+      puts $file [format "%s setup %.2f" $name [expr {$period - $late}]]
+      puts $file [format "%s hold %.2f" $name [expr {-$early}]]
+    } else {
+      puts $file [format "%s late %.2f" $name [expr {$period - $late}]]
+      puts $file [format "%s early %.2f" $name $early]
+    }
+  }
+}
+close $file

@@ -122,8 +122,12 @@ at the shift clock (`check-scan`), a four-state reset run in Icarus
 (`check-reset-x`), SLVT share, utilisation, aspect ratio, the frozen outline and the M7 bands
 (`check-physical`), the per-stage slack table of the main chain from the
 routed database at SS (`check-stage-slack`), the threshold response by a
-SymbiYosys proof (`check-threshold`), and the latency runs on the routed
-netlist (`check-latency-gates`). Sign-off's gatesim already runs both
+SymbiYosys proof (`check-threshold`), the latency runs on the routed
+netlist (`check-latency-gates`), and the hand-off views (`check-views`):
+the Liberty models' setup and hold at every timed input and clock-to-output
+at every output against the routed block's own timing at SS and FF, within
+2 ps, and the LEF's pins against the pin plan's edges and layers, its
+supply pins on M9 and no M7 shape in the keep-out bands. Sign-off's gatesim already runs both
 latency runs on the synthesized and on the final netlist, so that check
 reads gatesim's result from the sign-off report rather than simulating a
 second time.
@@ -151,7 +155,7 @@ Other targets:
 | `make timing` | placed timing at SS |
 | `make check` | floorplan rules on the stitched database |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make final` | the back end: tree, routing, ECO rounds on fresh extraction and power recovery, to the routed database, netlist and GDS in `build/flow/final/` |
-| `make views` | GDS, LEF, netlist, SDC of both modes, Liberty at SS and FF, SPEF in `build/views/` |
+| `make views` | GDS, LEF, netlist, SDC of both modes, Liberty at SS and FF (each in a session of its own corner, without the driving cell, carrying the block's derated port timing), SPEF in `build/views/` |
 | `make checks` | the project's own checks and their bad cases |
 | `make signoff` | everything from a clean checkout, the full `signoff run`, and `make checks` |
 | `tb/run_bench.sh` | the top-level bench in Verilator |
