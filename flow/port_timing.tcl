@@ -61,11 +61,16 @@ if {$role eq "block"} {
   set_timing_derate -late -cell_delay 1.1 [get_lib_cells */fakeregfile_*]
 }
 
-# Address bits 1 and 0 and apb_penable are not read
+# Chains 0 to 14 shift on clk and chain 15 on apb_pclk. Address bits 1 and
+# 0 and apb_penable are not read, and the resets have no clock.
 set core_inputs [get_ports duc_*]
-set apb_inputs [get_ports {apb_psel apb_pwrite apb_paddr[*] apb_pwdata*}]
 set core_outputs [get_ports dac_*]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set apb_inputs [concat [get_ports {apb_psel apb_pwrite apb_paddr* apb_pwdata*}] [get_ports {scan_in[15]}]]
+set apb_outputs [concat [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] [get_ports {scan_out[15]}]]
 set_input_delay 0 -clock clk $core_inputs
 set_input_delay 0 -clock apb_pclk $apb_inputs
 set_output_delay 0 -clock clk $core_outputs

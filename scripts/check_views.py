@@ -44,7 +44,7 @@ def compare(corner, block_path, model_path):
             failures += 1
             continue
         difference = model[(port, kind)] - value
-        group = (re.sub(r"\[\d+\]$", "", port).rstrip("0123456789") if port.startswith(("duc_", "dac_")) else "apb") + " " + kind
+        group = re.sub(r"\[\d+\]$", "", port).rstrip("0123456789") + " " + kind
         if group not in worst or abs(difference) > abs(worst[group][1]):
             worst[group] = (port, difference)
         if abs(difference) > TOLERANCE_PS:

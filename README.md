@@ -124,9 +124,9 @@ at the shift clock (`check-scan`), a four-state reset run in Icarus
 routed database at SS (`check-stage-slack`), the threshold response by a
 SymbiYosys proof (`check-threshold`), the latency runs on the routed
 netlist (`check-latency-gates`), and the hand-off views (`check-views`):
-the Liberty models' setup and hold at every timed input and clock-to-output
-at every output against the routed block's own timing at SS and FF, within
-2 ps, and the LEF's pins against the pin plan's edges and layers, its
+the Liberty models' setup and hold at every clocked input and
+clock-to-output at every output against the routed block's own timing at SS
+and FF, within 2 ps, and the LEF's pins against the pin plan's edges and layers, its
 supply pins on M9 and no M7 shape in the keep-out bands. Sign-off's gatesim already runs both
 latency runs on the synthesized and on the final netlist, so that check
 reads gatesim's result from the sign-off report rather than simulating a
