@@ -1,10 +1,11 @@
 Cutter-CFR integration notes
 ============================
 
-``cutter_cfr`` is delivered as a hard ASAP7 block of 170.100 x 113.400 um
-(route_08), the outline frozen at RTL freeze, with its eight register file macros in a row along the north edge. The chip
-carries four instances. Port functions and registers are in the interface
-specification.
+``cutter_cfr`` is delivered as a hard ASAP7 block of 170.100 x 113.400 um,
+the outline frozen at RTL freeze, with its eight register file macros in a
+row along the north edge. The chip carries four instances. Port functions
+and registers are in the interface specification. Every figure below comes
+from the release run route_09 unless another run is named.
 
 Placement
 ---------
@@ -34,9 +35,8 @@ M4, each 0.240 um deep and on the layer's track grid.
      -
      - none, as the macro row lies along this edge
 
-The register files are the platform's ``fakeregfile_128x64`` and
-``fakeregfile_64x64``. They have no layout, so they are empty cells in the
-block's GDS and the chip must merge their layout when it streams out.
+The up-converter is meant to abut the west edge. The DAC interpolators sit
+farther east, which is why the outputs have the larger budget.
 
 Routing over the block
 ----------------------
@@ -58,22 +58,24 @@ Power
 VDD and VSS are the block's M9 straps, fourteen of each, 1.6 um wide,
 running north to south on a 12.096 um pitch; the LEF abstract gives their
 places. The chip's grid above M9, or its bumps, must land on every strap.
-Below them the block has M8 straps on a 5.4 um pitch, M7 straps between the
-keep-out bands, M6 straps on a 2.7 um pitch and M5 straps down to the M1 and
-M2 rails. The register files take about 70 mW of the block's 101.2 mW at SS
-(route_08), through M5 straps on a 1.08 um pitch over their M4 supply
-stripes.
+Below them the block has M8 straps on a 5.4 um pitch, M7 straps between
+the keep-out bands, M6 straps on a 2.7 um pitch and M5 straps down to the M1
+and M2 rails. The register files take about 70 mW of the block's 101.2 mW at
+SS, through M5 straps on a 1.08 um pitch over their M4 supply stripes.
 
-Sign-off holds the static drop to 2% of the supply with the block fed at its
-M9 straps alone. The block drops 1.81% on VDD and 1.33% on VSS at SS
-(route_08), worst at the register files, and the chip's own drop comes on
-top of that.
+Sign-off holds the static drop to 2% of the supply with the block fed at
+every point of its M9 straps. The block drops 1.81% on VDD (11.4 mV) and
+1.33% on VSS at SS, worst at the register files. The chip's drop down to
+the M9 straps adds to this. The specification's 2% per rail is met by the
+block alone, so a chip that holds the sum at a cell to 2% has 0.19% of the
+supply (1.2 mV) left for its own grid at the block's straps. Where the chip
+has its own budget for the drop to a block's pins, the two add.
 
 Clocks
 ------
 
-``clk`` enters at the west centre. A buffer just inside the pin and two
-repeaters carry it east along the centre line to the roots of the tree,
+``clk`` enters at the west centre. A buffer just inside the pin and a
+repeater carry it east along the centre line to the root of the tree,
 whose leaves serve at most 22 registers each. The trunk has double spacing,
 and three times the minimum width on M6 and M7, since the DRC deck refuses
 wires of an even multiple. Each of the four clock gates has its own subtree,
@@ -82,7 +84,7 @@ clocked with the registers. ``apb_pclk`` has a buffered trunk from its south
 pin and a small tree.
 
 The mean arrival at the registers, from the clock pin, on the routed and
-extracted block:
+extracted block, is sign-off's figure:
 
 .. list-table::
    :header-rows: 1
@@ -100,26 +102,44 @@ extracted block:
      - 81
      - 67
 
-These are sign-off's mean arrivals in route_08. The registers on port paths
-lie within 13.7 ps of the mean on ``clk`` and 1.7 ps on ``apb_pclk`` at SS.
-Hold inside the block is met by at least 9.67 ps at FF (route_08). The
-block's hold repair keeps 6 ps of that for timing the block flat in the
-chip, with other parasitics and clock arrivals, and the rest for the
-difference between the flow's reading and sign-off's. The chip's tree must
-allow for this insertion delay at each instance's clock pins.
+The registers on port paths lie within 13.8 ps of the mean on ``clk`` and
+1.7 ps on ``apb_pclk`` at SS. The chip's tree must allow for this insertion
+delay at each instance's clock pin, and the Liberty models carry it in their
+arcs. Hold inside the block is met by at least 9.68 ps at FF. The block's
+hold repair keeps 6 ps of its margin for timing the block flat in the chip,
+with other parasitics and clock arrivals, and the rest for the difference
+between the flow's reading and sign-off's.
 
-Most logic cells are RVT (74.4% of cells in route_08) after power recovery,
-and main-chain paths keep about 11 ps of setup slack at SS. Those paths lie
+Most logic cells are RVT (74.8% of cells) after power recovery, and
+main-chain paths keep about 11 ps of setup slack at SS. Those paths lie
 wholly inside the block, so the chip's own timing does not change them.
 
-Constraints
------------
+Modes and constraints
+---------------------
+
+The block has two modes, and the SDC views hold both as read on the routed
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 813.8 ps, ``apb_pclk`` at 10 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - both at 5 ns
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from its clock pin. At the chip, each budget therefore starts from the clock
-at the pin plus the latency above. Both
-modes use a driving cell of ``BUFx4_ASAP7_75t_R`` and loads of 5 fF, 10 fF
-on ``dac_*``.
+at the pin plus the latency above. The SDC views use a driving cell of
+``BUFx4_ASAP7_75t_R`` and loads of 5 fF, 10 fF on ``dac_*``.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -145,33 +165,172 @@ on ``dac_*``.
      - at most 813.8 ps to every reset synchroniser
      -
 
-In shift mode both clocks run at 5 ns from one source, ``scan_en`` and
-``test_mode`` are 1, and every port has 0 and 1000 ps against the clock of
-its chain or interface. ``test_mode`` and ``scan_en`` are static in
-functional use and must be tied low there.
+In shift mode every port has 0 and 1000 ps against the clock of its chain or
+interface. The crossings between ``clk`` and ``apb_pclk`` are handshakes,
+bounded at one core cycle and free of hold checks, so the chip may run the
+two clocks from any sources.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static in functional use and must be tied
+low there. In test, ``test_mode`` high bypasses the three reset synchronisers
+so that ``rst_n`` and ``apb_presetn`` reach their flops directly, and
+``scan_en`` high turns every flop into its chain's shift register and opens
+the four clock gates through their test enable. The chains use ``SDFHx1``
+flops, which have only an inverted output, so a bit inverts at every link: a
+pattern shifted through a chain of n flops arrives inverted n times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops each
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 564
+   * - 1 to 14
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 565
+   * - 15
+     - ``apb_pclk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 89
+
+The reset synchroniser flops have an asynchronous clear, which no scan flop
+of the library has, and stay out of the chains. ``make check-scan`` shifts a
+pattern through all 16 chains of the routed netlist at the shift clock.
+
+Resets
+------
+
+Each clock domain has its own reset synchroniser, asserted at once and
+released after two clock edges. Datapath registers have no reset, and the
+outputs are forced to zero with ``dac_valid`` low until every stage holds
+post-reset data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The datapath, histograms, thresholds and registers return to their
+       reset values, the outputs go to zero and ``dac_valid`` low within 3
+       ``clk`` cycles. APB transfers waiting or started during the reset
+       end with ``apb_pslverr`` and no effect. The sample frame locks on the
+       first ``duc_strobe`` after the release.
+   * - ``apb_presetn`` alone
+     - The core keeps running with its configuration. A transfer in flight
+       may or may not take effect. ``apb_pready``, ``apb_pslverr`` and
+       ``apb_irq`` are low during the reset.
+
+The interface specification gives the cycle counts and the first transfer
+after each reset.
+
+Register files
+--------------
+
+The register files are the platform's ``fakeregfile_128x64`` and
+``fakeregfile_64x64``, four of each. They have no layout, so they are empty
+cells in the block's GDS, and the chip must merge their layout when it
+streams out. Their Liberty view is typical-only and stands in at SS and FF
+with a 10% derate, so every timing figure of a path through them, inside the
+block and in its Liberty models, is an estimate. The histogram read paths
+through them stay inside the block and reach no port.
 
 Views
 -----
 
-``make views`` builds them from the routed database into ``build/views/``.
-Each Liberty model is written in a session with only its own corner loaded,
-and from constraints without the driving cell, so the chip's driver is not
-counted twice.
+``make views`` builds every view from the routed database of the release
+run into ``build/views/``. Each Liberty model is written in a session with
+only its own corner loaded, from constraints without the driving cell and
+without output loads, so that the chip's driver and load are not counted a
+second time. ``write_timing_model`` leaves out the derates, so the flow then
+sets each clocked input's setup and hold and each output's clock-to-output
+from the routed block's own timing with its 5% OCV. The resets' recovery
+arcs keep the block's delays without OCV. The instance must therefore take
+no further derate at the chip (for example ``set_timing_derate -cell_delay
+-late 1.0`` on it after the chip's own derates).
+
+A model's arc has one value for both sides of the analysis, so each model
+carries one side of the clock-to-output. The SS model carries the latest
+arrival, for setup, and the FF model the earliest, for hold. The other side
+differs as below, measured by ``make check-views``:
+
+.. list-table:: Clock-to-output of the routed block, from the clock pin, ps
+   :header-rows: 1
+
+   * - Outputs
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - ``dac_*``
+     - 371.8 to 459.6
+     - 431.8 to 549.3
+     - 212.2 to 261.1
+     - 244.9 to 300.8
+   * - ``apb_*``
+     - 209.9 to 309.0
+     - 244.1 to 435.2
+     - 116.8 to 165.1
+     - 134.6 to 228.1
+   * - ``scan_out``
+     - 260.4 to 447.1
+     - 307.8 to 517.4
+     - 146.2 to 264.6
+     - 168.1 to 305.9
+
+A chip timed with the SS model for hold at SS reads the outputs up to 155 ps
+late (``apb_irq``, 72 ps on ``dac_valid``), which is optimistic. Hold at the
+chip must be judged with the FF model, or flat.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Checked on it
+     - Not checked
    * - ``cutter_cfr.gds``
      - layout, register files as empty cells
+     - sign-off's DRC (on its sampled windows) and LVS tracing of metal to
+       the cells' pins
+     - DRC beyond the sampled windows; device-level LVS, which the kit
+       has no deck for
    * - ``cutter_cfr.lef``
      - abstract, M7 bands free
+     - ``make check-views``: every port has a pin on its planned edge and
+       layer, supply pins on M9, no M7 shape in the bands
+     - use in a chip floorplan
    * - ``cutter_cfr.v``
      - netlist with scan chains, without taps and fill
+     - ``make check-scan`` (all chains) and sign-off's gate-level
+       simulation and latency runs on the routed netlist
+     -
    * - ``cutter_cfr_func.sdc``, ``cutter_cfr_shift.sdc``
      - constraints of both modes as read on the routed block
+     - written from the constraints that sign-off timed the block with
+     - reading in a chip's own constraints
    * - ``cutter_cfr_ss.lib``, ``cutter_cfr_ff.lib``
      - timing models at SS and FF
+     - ``make check-views``: setup and hold at every clocked input and the
+       carried clock-to-output at every output, scan ports included, within
+       2 ps of the routed block at that corner
+     - power; the recovery arcs of ``rst_n`` and ``apb_presetn``, which
+       keep the block's delays without OCV; ``apb_penable`` and
+       ``apb_paddr[1:0]``, which have no arc
    * - ``cutter_cfr.spef``
      - parasitics of the routed block
+     - read by the Liberty step and ``make check-views``
+     - sign-off extracts its own
+
+The Liberty check sets each model's checks from the same block timing that
+it compares them with, so on the inputs it shows that the models carry
+those figures and that OpenSTA reads them as meant, not a second,
+independent timing of the block.

@@ -3,7 +3,7 @@ Cutter-CFR interface
 
 This note specifies what is seen at the ports and in the registers of
 ``cutter_cfr``, fully enough to verify the block from. Numerical behaviour,
-the schedule and the latency are in ``doc/plan.rst``.
+the schedule and the latency are in the specification.
 
 Ports
 -----
@@ -125,8 +125,8 @@ Ports
 Samples
 -------
 
-Inputs are captured in the cycles of frame phase 0, as ``doc/plan.rst``
-describes. After reset the outputs are zero and ``dac_valid`` is low until the
+Inputs are captured in the cycles of frame phase 0, as the specification
+describes under Frame and strobe. After reset the outputs are zero and ``dac_valid`` is low until the
 first valid output, ``y2[110]`` at 47 taps, reaches the ports in cycle
 ``S0 + 132``, where ``S0`` is the cycle of the locking strobe. From then on
 every cycle carries one valid output per path and ``dac_valid`` stays high.

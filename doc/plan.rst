@@ -9,8 +9,8 @@ one flat level, ``cutter_cfr``, clocked at 1.2288 GHz (0.8138 ns). The chip
 carries four instances.
 
 This document is the specification. The reference model in ``model/`` follows
-it bit for bit, and the ports and registers are specified in
-``doc/interface.rst``.
+it bit for bit, and the ports and registers are specified in the
+interface specification.
 
 Data flow
 ---------
@@ -472,14 +472,240 @@ the stages.
 The shift by ``e >> 1`` is applied to ``Tq`` ahead of the gain product,
 keeping 15 fraction bits, which gives exactly ``(Tq * Y1) >> (e >> 1)``.
 
+Floorplan
+---------
+
+The die is the outline frozen at RTL freeze, 170.100 x 113.400 um, a 1.5:1
+rectangle. At the freeze the floorplan sized the core so that the standard
+cells with their scan flops, the tap cells and the register files filled
+53% of it, counting the taps as one 0.108 um cell per 25 um of row (0.43%),
+and took the die around it at 1.5:1. The outline is now fixed, and the
+floorplan check holds the utilisation to 53% within one point and the
+aspect ratio to 1.5 within 1% (set in the flow).
+
+The core keeps 1.08 um to each die edge. Its top lies at 112.320 um, a
+multiple of 2.16 um, which puts it on both the 0.27 um row pitch and the
+0.048 um M4 grid of the register files, and 412 rows fill it down to
+1.080 um. Scan flops are swapped in after the floorplan, and the floorplan
+counts each flop at the width of ``SDFHx1`` (1.35 um against 1.08 um).
+
+.. list-table:: Utilisation at the floorplan (route_09)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells, with 8,563 flops at the scan flop's size
+     - 7,678.0
+   * - taps and end caps, 2,745 cells of 0.108 x 0.27 um
+     - 80.0
+   * - register files, four of 8.36 x 28.0 um and four of 8.36 x 33.6 um
+     - 2,059.9
+   * - total, over a core of 167.940 x 111.240 um (18,681.6 um2)
+     - 9,817.9 (52.55%)
+
+The eight register files form one row along the north edge. From west to
+east it holds the pre-clip banks (``fakeregfile_64x64``), then the
+post-interpolation banks (``fakeregfile_128x64``), path 0 before path 1, in
+the order of the data flow. The two banks of each histogram are a pair. A
+file has its signal pins on M4 along its west edge in R0, so the west file
+of a pair is mirrored (MY) and the east one placed in R0, and both face
+their pins into a shared 14 um channel. No file is rotated. A pair is
+2 x 8.36 + 14.0 = 30.72 um wide, and the row of four, 122.88 um, is
+anchored at the core's north-east corner and runs from x = 46.14 um to
+169.02 um. Each origin's y lies on the 0.048 um grid, which puts the pins on
+the M4 tracks. The 128x64 files sit flush with the core top
+(y = 78.720 um) and the 64x64 files at y = 84.288 um, 0.032 um below flush.
+Tap cells keep a 2 um halo around them.
+
+No region, fence or guide places the units. Timing-driven global placement
+at a density of 0.65 takes its order from the fixed pins and the macro row.
+In route_09 the registers' mean x runs from 5.8 um for the input capture
+through HB1 (25.3 um), the clipper (75.3 um), the path 0 regrowth monitor
+(108.6 um) and HB2 (142.3 um) to the outputs (166.8 um), with the path 1
+monitor beside HB2 (143.3 um). The clipper spreads widest, 24.0 to 115.7 um
+for the middle 80% of its registers. The histograms lie under the macro row
+and the APB bridge along the south edge by its pins, with the registers and
+thresholds just north of it.
+
+Signal pins are 0.240 um deep and 0.024 um wide, on the tracks of their
+layer and spread evenly along their edge in name order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``clk`` at the centre (y = 56.700 um), ``duc_*`` and ``rst_n`` in two
+       halves below and above it, 67 pins
+   * - east
+     - M4
+     - ``dac_*`` and ``dac_valid`` from the core bottom to y = 76.72 um,
+       below the macro row and its halo, 65 pins
+   * - south
+     - M5
+     - ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+       across the core width, 118 pins
+
+Signals route on M2 to M7. M7 carries 14 keep-out bands for the chip's
+wiring as routing obstructions, each 4.032 um wide and the full die height,
+the first from x = 4.032 um and the rest on a 12.096 um pitch. The bands
+take a third of M7, and each 8.064 um gap between them holds one VDD and one
+VSS M7 strap. The block needs little M7 for signals. Of route_09's
+225,754 um of signal wire, 57,471 um lie on M2, 83,425 um on M3, 67,599 um
+on M4, 7,880 um on M5, 9,338 um on M6 and 42.0 um on M7. The longer runs
+take M5 and M6, where the supply straps cover 2 x 0.12 um of every 5.4 um
+(M5) and 2 x 0.288 um of every 2.7 um (M6) outside the macro row.
+
+Power grid
+----------
+
+The grid is set in the flow as below. Each pitch is per net, with the VDD
+and VSS straps side by side in each step.
+
+* M1 and M2 carry rails of 0.018 um along every row, joined to M5 by via
+  stacks.
+* M5 has vertical straps of 0.12 um on a 5.4 um pitch, and on a 1.08 um
+  pitch over the register files, where they land on the files' M4 supply
+  stripes.
+* M6 has horizontal straps of 0.288 um on a 2.7 um pitch over the whole
+  core, the macro row included.
+* M7 has vertical straps of 0.544 um on a 12.096 um pitch, the full height
+  between the keep-out bands, joined to every M6 and M8 strap they cross.
+* M8 has horizontal straps of 1.6 um on a 5.4 um pitch.
+* M9 has vertical straps of 1.6 um on a 12.096 um pitch, 14 of each net,
+  which are the block's supply pins.
+
+The specification's limit is a static drop of 2% per rail at SS, 0.63 V,
+so 12.6 mV, with the block fed at its M9 straps alone and 2 mW counted in
+each register file. Sign-off adds those 2 mW to each file's Liberty power,
+which put 8.74 mW in each file and 101.2 mW in the block in route_09. The
+currents follow:
+
+* per rail, 101.2 mW / 0.63 V = 161 mA, or 11.5 mA for each M9 strap;
+* into the register files, 69.9 mW / 0.63 V = 111 mA, 13.9 mA each, which
+  is 69% of the block's current drawn in the macro row;
+* over one file, 8.36 um wide and 28 or 33.6 um tall, eight M5 straps of
+  each net take about 1.7 mA each, and 10 to 12 M6 straps 1.2 to 1.4 mA
+  each.
+
+The bands allow one M7 strap of each net per 12.096 um. A file's current
+therefore runs up to about 6 um along M6 from the nearest M7 strap, and the
+drop maps of route_03 pointed at this link. The grid was sized against it
+in steps. With M7 only as landings under the M8 straps, the files dropped
+16.4% at placement. Whole M7 straps,
+M8 at 10.8 um, M6 at 2.7 um and file M5 at 1.08 um brought this to 3.5%
+(route_03), and halving the M8 and M9 pitches, which costs no signal
+routing, gave 1.21% and 1.37% in sign-off (route_04).
+
+.. list-table:: Static drop at SS (route_08, sign-off)
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - At
+     - Other register files
+     - Logic below the files
+   * - VDD
+     - 1.81% (11.4 mV)
+     - post-interpolation path 1, bank 1
+     - 3.9 to 8.8 mV
+     - at most 2.7 mV
+   * - VSS
+     - 1.33% (8.4 mV)
+     - pre-clip path 1, bank 1
+     - 4.2 to 7.3 mV
+     - at most 2.7 mV
+
+route_09 reads the same worst drops, 1.81% (11.4 mV) and 1.33% (8.4 mV).
+VDD keeps 1.2 mV of the 12.6 mV. Its worst file is the easternmost, which
+lies east of the last VDD M7 strap (x = 157.5 um) with a keep-out band over
+its middle. The next strap on the pitch would fall outside the core, and
+this file is fed along M6 from the west. The analysis is static, with ideal
+sources on the M9 straps, and the chip's own drop comes on top.
+
+Clocking
+--------
+
+``clk`` enters at the west centre and ``apb_pclk`` on the south edge at
+x = 20.8 um. The clock tree stage builds both trees from LVT ``BUFx8`` and
+``BUFx12`` under a ``BUFx16f`` root, with at most 22 sinks to a leaf and
+30 um across a cluster (set in the flow), and routes them on M4 to M7.
+
+The tree builder roots each tree in the middle of its sinks. A ``BUFx16f``
+just inside each clock pin and repeaters at most 45 um apart carry the clock
+from the pin to that root. In route_09 the ``clk`` trunk has two buffers
+over 70.4 um, at x = 2.1 and 35.0 um by the centre line, and the
+``apb_pclk`` trunk two over 63.3 um. The trunk nets and the roots' own
+outputs take the non-default rule ``clock_trunk``, with double spacing on
+M4 to M7 and three times the width on M6 and M7. The width is an odd
+multiple because the DRC deck refuses wires of an even multiple of the
+minimum width (M4.W.3 to M7.W.3). Below M6 wide wires broke the
+rectangle-only rule at the cells' pins, and the trunk keeps the default
+width there. The pin's own short net keeps the default rule for the same
+reason.
+
+Below the root, ``clk``'s 8,316 ungated registers hang in 379 leaves under
+up to five levels of buffers (422 buffers in route_09). Each of the four clock
+gates has a subtree of its own, with 3 buffers for each HB1 gate
+(16 registers) and 9 for each HB2 gate (64 registers). The ``apb_pclk`` tree has 9 buffers
+for its 93 registers, the 89 of chain 15 and the four flops of its two
+reset synchronisers.
+
+Left to itself, the tree builder would put the register files on a tree of
+their own, clocked well ahead of the flops. Their clock pins (``rclk`` and
+``wclk``, 25 fF each) are therefore disconnected while the tree is built.
+Each file then gets a ``BUFx16f`` leaf buffer, fed from the net that drives
+the nearest register leaf and placed 3 um from its clock pins in the
+channel. In route_09 the files' clock pins arrive at 266 to 276 ps at SS,
+against 235 to 275 ps for the flops.
+
+We measured the arrival at every register clock pin on route_09's routed
+database with the flow's extraction, one corner per session, taking each
+pin's arrival midway between its early and late arrival, as sign-off does
+for its mean. The means are sign-off's (route_09), and ours agree with them
+to 0.03 ps.
+
+.. list-table:: Clock arrival at the registers, ps, skew in parentheses (route_09)
+   :header-rows: 1
+
+   * - Clock
+     - Mean, SS
+     - Earliest to latest, SS
+     - Mean, FF
+     - Earliest to latest, FF
+   * - ``clk``
+     - 251.3
+     - 235.2 to 275.3 (40.1)
+     - 156.7
+     - 145.0 to 179.3 (34.3)
+   * - ``apb_pclk``
+     - 107.3
+     - 105.9 to 109.5 (3.6)
+     - 67.1
+     - 65.6 to 69.2 (3.5)
+
+On late-derated arrivals alone the ``clk`` skew is 41.1 ps at SS and
+36.4 ps at FF, and sign-off's skew figure is also 40.1 ps. Note that
+``report_clock_skew`` counts the clock gates' own clock pins, which sit
+about 100 ps higher in the tree, and read 155.7 ps on ``clk`` at SS in
+route_08.
+
+In shift mode both clocks run at 5 ns from one tester source and in phase,
+and paths between them are timed as synchronous. The trees are the same, and
+sign-off reads the same mean arrivals as in functional mode.
+
 Timing margins and budgets
 --------------------------
 
 The flow and sign-off read the same constraints, so the clock uncertainty
-(25 ps for setup, 8 ps for hold) and the 5% derate are counted once, in the
-constraints, and never again in a margin. A margin of the flow covers only
-what its own parasitics or the chip can add. Every figure below comes from a
-named run in ``runs/``.
+(25 ps for setup, 8 ps for hold) and the 5% derate (0.95 early and 1.05
+late on every cell and wire delay) are counted once, in the constraints, and
+never again in a margin. A margin of the flow covers only what its own
+parasitics or the chip can add. Every figure below comes from a named run
+in ``runs/``.
 
 Stage budget
   At SS a stage of 813.8 ps loses 25 ps of uncertainty, about 75 ps of
@@ -510,7 +736,7 @@ Recovery margin, 10 ps
   hold on the worst paths (route_06), and gave every main-chain stage the
   same slack to 0.1 ps (route_08). Nothing after recovery slows a path, so
   the margin keeps every recovered path about 10 ps above sign-off's limit
-  (+11.17 ps in route_08).
+  (+11.17 ps in route_08, +10.02 ps in route_09).
 
 Recovery step, 10 ps
   One LVT to RVT swap costs about 5 to 15 ps at SS (an ``XOR2x2`` 14.4 ps
@@ -526,8 +752,8 @@ Hold margin, 10 ps
   repaired at this margin at the clock tree and at global route on estimated
   wires, and again by the ECO on each fresh extraction, because the
   estimate read up to 11.7 ps better than extraction at FF (route_07).
-  Sign-off reads +9.67 ps at FF in route_08, since recovery moved the worst
-  path 0.3 ps after the last repair.
+  Sign-off reads +9.67 ps at FF in route_08 and +9.68 ps in route_09, since
+  recovery moved the worst path 0.3 ps after the last repair.
 
 Register file derate, 10%
   The register files have a typical view only, which stands in at SS and
@@ -536,3 +762,205 @@ Register file derate, 10%
   read data path into the histogram's update adder was the block's worst
   setup path before recovery (+36.8 ps in route_07), so every timing figure
   of a path through the register files, setup or hold, is an estimate.
+
+Port budgets
+  The constraints count each port budget from the mean clock arrival at the
+  registers, not from the clock pin. Each delay is referenced to the clock
+  pin of the register whose arrival lies closest to the mean across the
+  corners. The chip sees the budget from its clock at the pin plus the
+  insertion delay given under Clocking. Before the tree is built the same
+  constraints count from the ideal clock. A scan port takes the budget of
+  the functional ports of its chain's clock, and in shift mode every port
+  has 0 and 1000 ps against its own clock. The worst slacks below were
+  measured on route_09's routed database with the flow's extraction.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Delay, min and max
+       - Left in the block
+       - Setup slack, SS
+       - Hold slack, FF
+     * - ``duc_*``, input
+       - 0, 325 ps
+       - 488.8 ps
+       - +11.1 ps
+       - +18.7 ps
+     * - ``dac_*``, output
+       - 0, 405 ps
+       - 408.8 ps
+       - +93.8 ps
+       - +63.1 ps
+     * - ``apb_*``, input
+       - 0, 4.5 ns
+       - 5.5 ns
+       - +4,721 ps
+       - +17.3 ps
+     * - ``apb_*``, output
+       - 0, 4.5 ns
+       - 5.5 ns
+       - +5,143 ps
+       - +50.9 ps
+
+  The closest port path is ``duc_strobe`` into the input sample registers.
+
+Per-stage setup slack
+  The specification requires every register-to-register stage of the main
+  chain to end within 60 ps of the worst one in routed setup slack. The
+  table is the release run's (route_09), on the routed database with
+  sign-off's extracted SS parasitics and propagated clocks, as printed by
+  ``make check-stage-slack`` (``scripts/check_stage_slack.sh``, which runs
+  ``scripts/stage_slack.tcl``). A stage is found by its registers' name
+  prefix, and its slack is the worst setup slack at those registers' data
+  pins. The stages lie within 40.3 ps of the worst, ``clp_s9`` at +10.0 ps.
+
+.. list-table:: Setup slack by stage at SS (route_09)
+   :header-rows: 1
+
+   * - Stage
+     - Flops
+     - Slack (ps)
+     - To the worst (ps)
+   * - ``hb1_s1``
+     - 639
+     - +11.2
+     - 1.1
+   * - ``hb1_s2``
+     - 87
+     - +11.2
+     - 1.1
+   * - ``hb1_s3``
+     - 32
+     - +26.1
+     - 16.1
+   * - ``reo_out``
+     - 32
+     - +50.3
+     - 40.3
+   * - ``clp_s1``
+     - 139
+     - +10.2
+     - 0.1
+   * - ``clp_s2``
+     - 169
+     - +12.6
+     - 2.6
+   * - ``clp_s3``
+     - 149
+     - +17.1
+     - 7.1
+   * - ``clp_s4``
+     - 190
+     - +12.3
+     - 2.3
+   * - ``clp_s5``
+     - 113
+     - +37.3
+     - 27.3
+   * - ``clp_s6``
+     - 117
+     - +12.0
+     - 2.0
+   * - ``clp_s7``
+     - 186
+     - +29.9
+     - 19.8
+   * - ``clp_s8``
+     - 82
+     - +25.5
+     - 15.5
+   * - ``clp_s9``
+     - 143
+     - +10.0
+     - 0.0
+   * - ``clp_s10``
+     - 52
+     - +26.3
+     - 16.3
+   * - ``clp_s11``
+     - 167
+     - +11.0
+     - 0.9
+   * - ``clp_s12``
+     - 34
+     - +21.0
+     - 10.9
+   * - ``hb2_s1``
+     - 446
+     - +12.2
+     - 2.1
+   * - ``hb2_s2``
+     - 131
+     - +10.8
+     - 0.8
+   * - ``rgm_s1``
+     - 546
+     - +27.7
+     - 17.7
+   * - ``rgm_s2``
+     - 96
+     - +13.7
+     - 3.7
+   * - ``rgm_s3``
+     - 58
+     - +12.0
+     - 2.0
+   * - ``out_dac``
+     - 64
+     - +31.5
+     - 21.5
+
+Scan test
+---------
+
+Every flop except the six in the reset synchronisers is a scan flop. The
+flow swaps each ``DFFHQNx1`` for the ``SDFHx1`` of its own Vt after the
+floorplan, with SE on ``scan_en`` and SI on the flop's own QN until the
+chains are stitched after global placement, which keeps scan nets out of the
+placer's view. Each ``scan_out`` pin then takes the place of its tie cell.
+``SDFHx1`` has QN only, and every link inverts. A bit shifted through ``n``
+flops arrives inverted ``n`` times. Repair may size a scan flop up, and six
+are ``SDFHx2`` in route_09.
+
+The ``clk`` flops are sorted west to east into 15 columns of equal count.
+Each chain runs north in the west half of its column and back south in the
+east half, which brings both of its ends to the scan pins on the south edge.
+Chain 15 takes every ``apb_pclk`` flop. No chain ends on the first stage of
+a synchroniser, since the stitch moves such a flop away from the end.
+
+.. list-table:: Scan chains (route_09)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``
+     - 564
+   * - 1 to 14
+     - ``clk``
+     - 565 each
+   * - 15
+     - ``apb_pclk``
+     - 89
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 8,563 flops
+take 565 shift cycles to load, 2.825 us at 5 ns.
+
+Each of the four clock gates is a ``cfr_clock_gate``, an ``ICGx1`` whose SE
+takes ``scan_en``. The 160 gated registers therefore see every shift clock
+whatever their enables hold.
+
+When ``test_mode`` is 1, each reset synchroniser (``cfr_reset_sync``) passes
+its reset input straight to its output, and the tester drives the resets of
+both domains from ``rst_n`` and ``apb_presetn``. There are three
+synchronisers, ``u_core_rst_sync`` on ``clk`` and ``u_apb_rst_sync`` and
+``u_apb_core_rst_sync`` on ``apb_pclk``. Their six flops stay outside the
+chains. They need an asynchronous clear, which no ASAP7 scan flop has, and
+with the bypass in place their outputs reach no logic in test. Leaving them
+out costs only the test of the six flops themselves.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0. Hold
+repair at the clock tree leaves ``scan_en`` free, and the shift paths are
+repaired to the same 10 ps margin as the functional ones.

@@ -151,3 +151,13 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 56,713, 52.55% at the floorplan
      - ``route_08.rst``
+   * - route_09
+     - d4276ca
+     - release 1.0: one uninterrupted make signoff from a clean checkout, then signoff --release (both SIGNOFF PASS)
+     - +10.02
+     - 0
+     - +9.68
+     - 0
+     - 0
+     - 56,724, 52.55% at the floorplan
+     - ``route_09.rst``

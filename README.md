@@ -10,7 +10,7 @@ and output magnitudes fill ping-pong register files that software reads over
 APB. The block, `cutter_cfr`, is hardened in ASAP7 at 1.2288 GHz with eight
 register-file macros.
 
-![Routed cutter_cfr, registers coloured by unit, register files along the north edge](runs/route_08.png)
+![Routed cutter_cfr, registers coloured by unit, register files along the north edge](runs/route_09.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is in `doc/design_review.rst` and the
@@ -18,54 +18,44 @@ notes for chip integration are in `doc/integration.rst`.
 
 ## Targets and results
 
-The layout figures come from run route_08: one uninterrupted `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit da2cd3c
-on an empty build folder, signed off in full by `signoff run` in both modes
-at SS, TT and FF. `runs/index.rst` lists every run with its commit.
+The figures come from the release run route_09: one uninterrupted `make
+signoff THREADS=8` from a clean checkout of commit d4276ca on an empty build
+folder, signed off in full by `signoff run` in both modes at SS, TT and FF,
+then `signoff run --release` on the same build. `runs/index.rst` lists every
+run with its commit.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.2288 GHz at SS, 0.63 V, 100 C, OCV 5%, 25 ps setup uncertainty | setup slack +11.17 ps, TNS 0 | route_08, sign-off |
-| Hold at FF (and SS, TT), 8 ps uncertainty | +9.67 ps at FF, +16.7 ps at TT, +29.1 ps at SS | route_08, sign-off |
-| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes | route_08, sign-off |
-| Port budgets 325 ps in, 405 ps out, 4.5 ns on APB | met; port registers within 13.7 ps of the mean clock arrival at SS | route_08, sign-off |
-| Latency: group delay plus at most 40 cycles, equal on both paths and every run | G + 22 on both paths, spread 0 (77 cycles at 47 taps), on RTL and on both netlists | route_08, sign-off bench and gatesim |
-| Throughput: one complex sample per path per cycle | 1.0 | sign-off bench, workload run |
-| Threshold changes within 8 cycles of a peak at the second half-band's output | exactly 4 cycles, proved by k-induction | `make check-threshold` |
-| SLVT at most 25% of cells | 0.06% (34 cells); 74.4% RVT after power recovery, the rest LVT | route_08, `make check-physical` |
-| Data-net fanout at most 24 | no fanout, slew or capacitance violation | route_08, sign-off |
-| 1.5:1 rectangle at 53% starting utilisation, outline frozen at RTL freeze | die 170.100 x 113.400 um (1.5000, 19,289.3 um2, the frozen outline), 52.55% at the floorplan | route_08, `make check-physical`, sign-off goals |
-| Inputs west, outputs east, APB and test south | all 250 signal pins on their edges | floorplan check |
-| Signal routing M1 to M7, a third of M7 reserved | no block metal in the 14 M7 bands, only supply above M7 | route_08, `make check-physical` |
-| Static IR drop within 2% per rail (2 mW per macro) | VDD 1.81%, VSS 1.33% | route_08, sign-off |
-| Every main-chain stage within 60 ps of the worst in routed setup slack | all 22 stages within 32.5 ps of the worst (+11.2 ps) | route_08, `make check-stage-slack` |
-| About 50,000 cells | 54,687 standard cells at synthesis (51,246 without buffers and ties) and 8 macros, 56,713 placed | route_08, sign-off |
-| DRC and LVS | sign-off's DRC passed on the 44 of the die's 216 windows that its deck ran on, with 38,990 markers in 15 rules that sign-off does not judge (stock blocks break them too); 0 router markers; sign-off's LVS passed, tracing the GDS's metal and vias to the cells' pins (the kit has no LVS deck, so no device was extracted) | route_08, sign-off |
+| Core clock 1.2288 GHz at SS, 0.63 V, 100 C, OCV 5%, 25 ps setup uncertainty | setup slack +10.02 ps, TNS 0 | route_09, sign-off |
+| Hold at FF (and SS, TT), 8 ps uncertainty | +9.68 ps at FF, +16.9 ps at TT, +29.0 ps at SS | route_09, sign-off |
+| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes | route_09, sign-off |
+| Port budgets 325 ps in, 405 ps out, 4.5 ns on APB | met; `clk` port registers within 13.8 ps and `apb_pclk` ones within 1.7 ps of the mean clock arrival at SS | route_09, sign-off |
+| Latency: group delay plus at most 40 cycles, equal on both paths and every run | G + 22 on both paths, spread 0 (77 cycles at 47 taps), on RTL and on both netlists | route_09, sign-off bench and gatesim, `make check-latency-gates` |
+| Throughput: one complex sample per path per cycle | 1.0 | route_09, sign-off bench, workload run |
+| Threshold changes within 8 cycles of a peak at the second half-band's output | exactly 4 cycles, proved by k-induction | route_09, `make check-threshold` |
+| SLVT at most 25% of cells | 0.06% (34 of 56,724 cells); 74.8% RVT after power recovery, the rest LVT | route_09, `make check-physical` |
+| Data-net fanout at most 24 | no fanout, slew or capacitance violation | route_09, sign-off |
+| 1.5:1 rectangle at 53% starting utilisation, outline frozen at RTL freeze | die 170.100 x 113.400 um (1.5000, 19,289.3 um2, the frozen outline), 52.55% at the floorplan | route_09, `make check-physical`, sign-off goals |
+| Inputs west, outputs east, APB and test south | all 250 signal pins on their planned edges and layers, in the layout and in the LEF view | route_09, floorplan check, `make check-views` |
+| Signal routing M1 to M7, a third of M7 reserved | no block metal in the 14 M7 bands, only supply above M7, bands open in the LEF view | route_09, `make check-physical`, `make check-views` |
+| Static IR drop within 2% per rail (2 mW per macro) | VDD 1.81%, VSS 1.33% | route_09, sign-off |
+| Every main-chain stage within 60 ps of the worst in routed setup slack | all 22 stages within 40.3 ps of the worst (+10.0 ps) | route_09, `make check-stage-slack` |
+| About 50,000 cells | 54,687 standard cells at synthesis (51,246 without buffers and ties) and 8 macros, 56,724 placed | route_09, sign-off |
+| DRC and LVS | sign-off's DRC passed on the 44 of the die's 216 windows that its deck ran on, with 39,003 markers in 15 rules that sign-off does not judge (stock blocks break them too); sign-off's LVS passed, tracing the GDS's metal and vias to the cells' pins (the kit has no LVS deck, so no device was extracted) | route_09, sign-off |
+| GDS, LEF, netlist, SDC, Liberty at SS and FF | built by `make views` from the routed database; the Liberty models within 2 ps of the block at every clocked port | route_09, `make check-views` |
 
-The full sign-off run of route_08 ended **SIGNOFF PASS** (28 checks passed,
-the locked limits and the outline goal among them; not applicable: frozen,
-antenna, rebuilt, levels, faults, and record, since `--record` wrote the new
-baseline `runs/signoff.csv` after every main figure had moved). The
-project's own checks passed, 12 of 12, each also seen to fail on its bad
+Both sign-off runs of route_09 ended **SIGNOFF PASS** (29 checks passed,
+the locked limits, the outline goal and the record of `runs/signoff.csv`
+among them; not applicable: frozen, antenna, rebuilt, levels, faults). The
+project's own checks passed, 14 of 14, each also seen to fail on its bad
 case. The pending list `signoff/pending` is empty: cutter_cfr is signed off
 at its targets within the frozen outline.
 
 Power at SS is 101.2 mW with the bench's activity, 69.9 mW of it in the
-register files and 1.35 mW leakage. Setup repair added no cell; power
-recovery moved 42,185 logic cells to RVT and brought the stages from
-142.4 ps apart to 32.5 ps (`runs/route_08.rst`). The flow's margins are
-derived in `doc/plan.rst` under Timing margins and budgets.
-
-## RTL freeze
-
-The RTL was frozen at commit 14ab042 (HB1 at 47 taps, 55,615 standard cells
-and 8 register-file macros), and its outline, 170.100 x 113.400 um, is a
-locked goal that the floorplan takes as given. One change followed, at
-a6a939d, for the stage balance found missing in route_06's review: the
-regrowth monitor adds 18 low sum bits in `rgm_s2` instead of 16, which evens
-`rgm_s2` against `rgm_s3` (`runs/place_05.rst`). Latency and function are
-unchanged, and the bench, coverage and mutants pass as before. Synthesis now
-gives 54,687 standard cells, 52.55% of the frozen core.
+register files and 1.35 mW leakage. Power recovery moved 42,423 logic cells
+to RVT and leaves every recovered path about 10 ps above sign-off's limit
+(`runs/route_09.rst`). The flow's margins are derived in `doc/plan.rst`
+under Timing margins and budgets.
 
 ## Status
 
@@ -82,19 +72,28 @@ Closed:
   caught) in CI;
 - constraints for both modes and the flow from synthesis to GDS, ECO rounds,
   power recovery and views, driven by make, with full sign-off runs of
-  route_03 to route_06 and route_08;
-- the flow's margins derived from measured correlation with sign-off;
+  route_03 to route_06, route_08 and the release run route_09;
+- the physical plan in the specification (floorplan, power grid, clocking,
+  timing budgets, scan) and the flow's margins derived from measured
+  correlation with sign-off;
+- hand-off views (GDS, LEF, netlist, SDC of both modes, Liberty at SS and
+  FF, SPEF), their Liberty models and LEF held to the routed block by
+  `make check-views`, and the integration notes;
 - the project's own checks (`scripts/`, `make checks`), each seen to fail on
   its bad case, the per-stage slack table among them;
-- RTL freeze and the frozen outline.
+- RTL freeze and the frozen outline;
+- release 1.0.
 
 Open and known weaknesses:
 
-- the main-chain paths keep about 11 ps of setup slack at SS after power
+- the main-chain paths keep about 10 ps of setup slack at SS after power
   recovery, by design of its 10 ps margin; the flow's extraction and
-  sign-off's agree to 0.1 ps on every stage, but a change of extraction
-  rules would show there first;
-- hold at FF is +9.67 ps, 0.33 ps under the flow's 10 ps repair margin,
+  sign-off's agreed to 0.1 ps on every stage in route_08, but a change of
+  extraction rules would show there first;
+- detailed routing does not repeat exactly at 8 threads: route_09 followed
+  route_08 line for line up to global route and then differed by a few
+  picoseconds (setup +10.02 against +11.17 ps);
+- hold at FF is +9.68 ps, 0.32 ps under the flow's 10 ps repair margin,
   because recovery moved the worst path after the last repair; 6 ps of the
   margin is kept for timing the block flat in the chip;
 - the rsqrt's two add stages (`clp_s5`, `clp_s8`) are light by one adder
@@ -109,10 +108,45 @@ Open and known weaknesses:
   on a typical-only view;
 - one mutant survives: an APB hold register that differs only in its
   power-up state; `doc/verification.rst` explains why no test at the ports
-  can catch it.
+  can catch it;
+- each Liberty model carries one side of the clock-to-output (the latest at
+  SS, the earliest at FF), because a model's arc has one value for both;
+  hold at the chip must be judged with the FF model or flat, and the resets'
+  recovery arcs carry no OCV (`doc/integration.rst`);
+- the Liberty check compares the models with the same block timing that set
+  their checks, so on the inputs it shows that the models carry those
+  figures as meant, not an independent timing;
+- the block meets the specification's 2% static drop alone (VDD 1.81%), so
+  a chip that holds the sum at a cell to 2% has 0.19% left for its own grid
+  at the block's straps;
+- the register files have no layout, and the chip must merge theirs into
+  the GDS.
 
 The block is one flat level, so the project has no flat-timing script of
 its own: sign-off's timing is the block's whole timing.
+
+## Release 1.0
+
+Release 1.0 is commit d4276ca (tag `v1.0`), built and signed off by run
+route_09 on 2026-12-22. One uninterrupted `make signoff THREADS=8` from a
+clean checkout on an empty build folder ran 20:52 to 22:01 UTC and ended in
+SIGNOFF PASS with `make checks` passing 14 of 14; `signoff run
+signoff/cutter_cfr.toml --release` on that build then ended in SIGNOFF PASS
+at 22:12 UTC with nothing pending. The latency runs passed on the routed
+netlist, and `make views` built the GDS, LEF, netlist, SDC of both modes,
+Liberty at SS and FF and SPEF. The commits after the release change only
+documents and run records.
+
+## RTL freeze
+
+The RTL was frozen at commit 14ab042 (HB1 at 47 taps, 55,615 standard cells
+and 8 register-file macros), and its outline, 170.100 x 113.400 um, is a
+locked goal that the floorplan takes as given. One change followed, at
+a6a939d, for the stage balance found missing in route_06's review: the
+regrowth monitor adds 18 low sum bits in `rgm_s2` instead of 16, which evens
+`rgm_s2` against `rgm_s3` (`runs/place_05.rst`). Latency and function are
+unchanged, and the bench, coverage and mutants pass as before. Synthesis now
+gives 54,687 standard cells, 52.55% of the frozen core.
 
 ## The project's own checks
 
