@@ -71,7 +71,10 @@ proc driver_xy {net} {
 # nearest register leaf, so its clock pins sit at the registers' level.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
-set macro_insts [lsort -unique [lmap iterm [dict keys $macro_pins] {$iterm getInst}]]
+# Taken in name order, because the order of the object handles changes from
+# run to run and would change the buffers' creation order with it
+set macro_names [lsort -unique [lmap iterm [dict keys $macro_pins] {[$iterm getInst] getName}]]
+set macro_insts [lmap name $macro_names {$block findInst $name}]
 foreach inst $macro_insts {
   set root_name [dict get $macro_pins [$inst findITerm [lindex $macro_clock_pins 0]]]
   set leaves {}
