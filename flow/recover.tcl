@@ -17,6 +17,11 @@ proc setup_slack {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 }
 
+proc hold_slack {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+}
+
 proc report_recovery {label} {
   puts "$label:"
   report_corners
@@ -33,6 +38,8 @@ proc report_recovery {label} {
 }
 
 set setup_before [setup_slack]
+set hold_before [hold_slack]
+set hold_floor [expr {min($hold_before, $hold_margin)}]
 report_recovery "Before power recovery"
 
 # POWER RECOVERY
@@ -81,6 +88,32 @@ proc revert {names} {
     dict unset swapped $name
   }
 }
+# RVT inputs load their drivers a little less, so a swap can speed up a
+# launching flop and take hold from a path that holds no swapped cell, such as
+# a scan link beside the swapped gate. Every swapped cell on a net of a path
+# under the hold floor goes back, at whichever corner the path is short.
+proc hold_violators {} {
+  global hold_floor
+  upvar #0 swapped swapped
+  set weak {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_floor - 0.01}] \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} continue
+      set net [$db_pin getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $swapped $name]} {
+          lappend weak $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $weak]
+}
+
 proc electrical_violators {} {
   upvar #0 swapped swapped
   utl::redirectStringBegin
@@ -129,7 +162,7 @@ for {set round 0} {$round < $recovery_groups * $recovery_passes} {incr round} {
     if {[llength $slow] == 0} {
       set slow [below_margin [dict keys $swapped]]
     }
-    set weak [electrical_violators]
+    set weak [concat [electrical_violators] [hold_violators]]
     if {[llength $slow] == 0 && [llength $weak] == 0} break
     revert [lsort -unique [concat $slow $weak]]
     incr back [llength [lsort -unique [concat $slow $weak]]]
@@ -144,8 +177,8 @@ for {set round 0} {$round < $recovery_groups * $recovery_passes} {incr round} {
   if {$settle == $recovery_rounds} {
     error "power recovery did not settle in round $round"
   }
-  puts [format "Power recovery round %d: %d cells to RVT, %d back to LVT, %d RVT in all, SS setup %.1f ps" \
-    $round [llength $moved] $back [dict size $swapped] [setup_slack]]
+  puts [format "Power recovery round %d: %d cells to RVT, %d back to LVT, %d RVT in all, SS setup %.1f ps, hold %.1f ps" \
+    $round [llength $moved] $back [dict size $swapped] [setup_slack] [hold_slack]]
 }
 
 # The slack can only have fallen where a swapped cell lies, and every such
@@ -154,6 +187,10 @@ for {set round 0} {$round < $recovery_groups * $recovery_passes} {incr round} {
 set setup_after [setup_slack]
 if {$setup_after < min($setup_before, $recovery_margin) - 0.05} {
   error [format "power recovery left setup at %.1f ps, under %.1f ps" $setup_after [expr {min($setup_before, $recovery_margin)}]]
+}
+set hold_after [hold_slack]
+if {$hold_after < $hold_floor - 0.05} {
+  error [format "power recovery left hold at %.1f ps, under %.1f ps" $hold_after $hold_floor]
 }
 puts "Power recovery: [dict size $swapped] cells moved to RVT"
 report_recovery "After power recovery"
