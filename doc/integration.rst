@@ -252,8 +252,12 @@ only its own corner loaded, from constraints without the driving cell and
 without output loads, so that the chip's driver and load are not counted a
 second time. ``write_timing_model`` leaves out the derates, so the flow then
 sets each clocked input's setup and hold and each output's clock-to-output
-from the routed block's own timing with its 5% OCV. The resets' recovery
-arcs keep the block's delays without OCV. The instance must therefore take
+from the routed block's own timing with its 5% OCV. Setup and hold are
+tables over the slew at the input pin (template ``input_slew_constraint``
+on ``constrained_pin_transition``, 10 to 320 ps, up to the library's
+transition limit), one for each data edge. The clock-to-output tables of
+the rising and the falling output are moved each by its own edge's figure.
+The resets' recovery arcs keep the block's delays without OCV. The instance must therefore take
 no further derate at the chip (for example ``set_timing_derate -cell_delay
 -late 1.0`` on it after the chip's own derates).
 
@@ -319,9 +323,10 @@ chip must be judged with the FF model, or flat.
      - reading in a chip's own constraints
    * - ``cutter_cfr_ss.lib``, ``cutter_cfr_ff.lib``
      - timing models at SS and FF
-     - ``make check-views``: setup and hold at every clocked input and the
-       carried clock-to-output at every output, scan ports included, within
-       2 ps of the routed block at that corner
+     - ``make check-views``: setup and hold at every clocked input for
+       both data edges at each of the six slews, and the carried
+       clock-to-output of both edges at every output, scan ports included,
+       within 2 ps of the routed block at that corner
      - power; the recovery arcs of ``rst_n`` and ``apb_presetn``, which
        keep the block's delays without OCV; ``apb_penable`` and
        ``apb_paddr[1:0]``, which have no arc
@@ -334,3 +339,168 @@ The Liberty check sets each model's checks from the same block timing that
 it compares them with, so on the inputs it shows that the models carry
 those figures and that OpenSTA reads them as meant, not a second,
 independent timing of the block.
+
+Checking the models against flat timing
+---------------------------------------
+
+``make check-liberty-flat`` places the block in a small top of its own and
+times that top twice at each corner, once with the block as its Liberty
+model and once flat, with the routed netlist and ``cutter_cfr.spef`` read
+on the block instance. One ``DFFHQNx1_ASAP7_75t_L`` launches into every
+``duc_*`` and APB input and one captures every ``dac_*`` and APB output, 212
+registers in all, each on the clock port that the block uses for that port.
+Every register net and every clock branch is a short wire, 50 ohm between
+two halves of 1 fF, the same in both runs. Both runs take only the top's
+clocks, propagated and asynchronous to each other, the functional case
+analysis, no uncertainty and the 5% OCV derates. The flat run adds the 10%
+derate on the register files, and the model instance is held at a derate
+of 1.0 because its arcs carry the block's derated timing already. The check
+compares each register's worst setup slack at SS and worst hold slack at FF.
+
+The flat run reads the hand-off SPEF, which is what a chip reads. The
+per-corner SPEF of sign-off comes from the same rule set, and in release
+1.0 all three files are identical to the hand-off one below the header.
+
+At the boundary the two runs differ in the following:
+
+- Input slew. The model's setup and hold follow the launching register's
+  own slew (33 to 107 ps at SS with this top) through their slew tables,
+  which are interpolated linearly between the index points. Timed at the
+  midpoints (15 to 240 ps), the block differs from the interpolated table
+  by at most 0.5 ps, mostly with setup read low and hold read high.
+- Input load. The model lumps the port net into its pin capacitance C,
+  while flat the register drives the real RC net. Into the lumped load the
+  register switches later and with a slower edge, so the model is
+  pessimistic for setup and optimistic for hold. This measured 0.21 ps per
+  fF at SS. At FF it measured 0.6 to 0.8 ps on the smallest pins and
+  0.13 ps per fF beyond that, up to 1.7 ps on ``apb_paddr[4]`` (6.9 fF).
+- Output load. Each clock-to-output table was moved by one figure per edge
+  taken at 5 fF (10 fF on ``dac_*``), so at the 1.6 fF of this top it is
+  off by 5% of the table's change between the two loads. The tables put
+  this at 1.4 ps at SS and 0.6 ps at FF at most, always pessimistic, and
+  1.6 ps and 0.4 ps were measured. Both edges carry their own figure, so
+  the earliest edge of ``apb_irq`` at FF, its fall, is carried as the block
+  times it.
+- Clock pins. The model's checks stand against its clock pin with the
+  block's tree inside, as the flat run sees it. The top wire and the slew
+  at the clock pin (under 1 ps) add well under 1 ps, and no cell is common
+  to the top and block clock paths, so no reconvergence credit differs.
+
+The views built with the slew tables give the following differences, model
+slack minus flat slack in ps, positive where the model is optimistic:
+
+.. list-table:: Model against flat timing, models with slew tables
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - SS setup, max
+     - SS setup, mean
+     - FF hold, max
+     - FF hold, mean
+   * - ``duc_i0`` to ``duc_q1``
+     - 64
+     - -0.29
+     - -0.11
+     - +0.85
+     - +0.78
+   * - ``duc_strobe``
+     - 1
+     - -0.03
+     - -0.03
+     - +0.61
+     - +0.61
+   * - ``apb_psel``, ``apb_pwrite``
+     - 2
+     - -0.24
+     - -0.16
+     - +0.77
+     - +0.76
+   * - ``apb_paddr[11:2]``
+     - 10
+     - -1.36
+     - -0.55
+     - +1.72
+     - +1.07
+   * - ``apb_pwdata``
+     - 32
+     - -0.24
+     - -0.08
+     - +0.79
+     - +0.77
+   * - ``dac_*``, ``dac_valid``
+     - 65
+     - -1.59
+     - -1.51
+     - -0.40
+     - -0.37
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 34
+     - -0.70
+     - -0.56
+     - -0.20
+     - -0.18
+   * - ``apb_irq``
+     - 1
+     - -1.41
+     - -1.41
+     - -0.21
+     - -0.21
+
+The max column gives the difference of largest size with its sign.
+``apb_penable`` and ``apb_paddr[1:0]`` are not read and have no timing in
+either run. The release 1.0 models, with one figure for each input taken
+with an ideal edge, read up to 28.3 ps optimistic at SS on the same top.
+
+The check allows each register 1 ps either way, and more on the side that
+the model's lumped loads move it (C in fF, the input's pin capacitance in
+the model of that corner):
+
+.. list-table:: Bounds on model slack minus flat slack, ps
+   :header-rows: 1
+
+   * - Ports
+     - SS setup, optimistic
+     - SS setup, pessimistic
+     - FF hold, optimistic
+     - FF hold, pessimistic
+   * - inputs
+     - 1
+     - 1 + 0.3 C
+     - 1 + 0.3 C
+     - 1
+   * - outputs
+     - 1
+     - 2.5
+     - 1
+     - 1.6
+
+The factor of 0.3 ps per fF lies above the 0.21 ps per fF measured at SS
+and the 0.13 ps per fF at FF. The 1 ps covers the interpolation (0.5 ps),
+the part of the input load error at FF that does not grow with C (0.6 to
+0.8 ps) and the clock pins. The output allowance is the output load error
+from the tables (1.4 and 0.6 ps), rounded up to 1.5 and 0.6 ps. The
+nearest results are ``capture_dac_q0_7`` at SS (1.59 ps pessimistic
+against 2.5 ps) and ``launch_apb_pwdata_9`` at FF (0.78 ps optimistic
+against 1.21 ps). A register that is timed in one run and not the other
+fails. An edited SS model with the clock-to-output of ``dac_valid`` 5 ps
+short reads 3.5 ps optimistic and is refused, as is an FF model with the
+hold of ``duc_i1[3]`` 4 ps low (4.8 ps optimistic). The release 1.0 models
+are refused at 109 registers at SS and 110 at FF.
+
+For the chip this means:
+
+- Setup and hold with the models follow the slew at each block input. The
+  tables end at 320 ps, and beyond that they are extrapolated.
+- The clock-to-output carries the block's OCV exactly at 5 fF (10 fF on
+  ``dac_*``). Below that load it is slightly pessimistic, as above. Above
+  it the model is optimistic by 5% of the table's change beyond the
+  reference load, about 2 ps on ``dac_*`` at SS at 23 fF, which the chip
+  must add as margin or time flat.
+- The model instance must take no derate at the chip on either side. If
+  the chip's 5% is left on it, the outputs read 12 to 28 ps pessimistic at
+  SS and 5.8 to 12.9 ps at FF, and the check refuses such a run.
+- The check covers setup at SS and hold at FF only. Paths between ``clk``
+  and ``apb_pclk`` through the ports, which the block constrains with its
+  own maximum delay, are not compared, and neither are the scan ports and
+  the reset recovery arcs.

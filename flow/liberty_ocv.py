@@ -3,6 +3,10 @@
 import re
 import sys
 
+TEMPLATE = "input_slew_constraint"
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+
 
 def read_table(path):
     figures = {}
@@ -15,20 +19,50 @@ def read_table(path):
     return figures
 
 
+# Input figures by pin, check, edge and slew
+def input_tables(block, path):
+    tables = {}
+    for (pin, kind), value in block.items():
+        match = re.fullmatch(r"(setup|hold)_(rise|fall)@([\d.]+)", kind)
+        if match:
+            check, edge, slew = match.groups()
+            tables.setdefault(pin, {}).setdefault((check, edge), {})[float(slew)] = value
+    slews = None
+    for pin, curves in tables.items():
+        for key in [(check, edge) for check in ("setup", "hold") for edge in ("rise", "fall")]:
+            found = sorted(curves.get(key, {}))
+            if slews is None:
+                slews = found
+            if found != slews or len(found) < 2:
+                sys.exit(f"{path}: {pin} {key[0]}_{key[1]} at slews {found}, not {slews}")
+    return tables, slews or []
+
+
 def main():
     if len(sys.argv) != 6 or sys.argv[4] not in ("late", "early"):
         sys.exit("usage: liberty_ocv.py NOMINAL_LIB BLOCK_TABLE MODEL_TABLE late|early OUT_LIB")
     nominal, block_path, model_path, side, out_path = sys.argv[1:]
     block = read_table(block_path)
     model = read_table(model_path)
+    inputs, slews = input_tables(block, block_path)
+    outputs = {pin for (pin, kind) in block if kind in (f"{side}_rise", f"{side}_fall")}
+    index = ", ".join(f"{slew:g}" for slew in slews)
 
     pin = None
     timing_type = None
     table_name = None
+    template_written = False
     changed = {}
     lines = []
     with open(nominal) as source:
         for line in source:
+            # Slew template with the library's own, ahead of the first bus type or cell
+            if not template_written and re.match(r"\s*(type|cell)\s*\(", line):
+                lines += [f"  lu_table_template({TEMPLATE}) {{\n",
+                          "    variable_1 : constrained_pin_transition;\n",
+                          f'    index_1("{index}");\n', "  }\n"]
+                template_written = True
+
             match = re.match(r'\s*pin\("([^"]+)"\)\s*{', line)
             if match:
                 pin = match.group(1)
@@ -36,38 +70,57 @@ def main():
             match = re.match(r'\s*timing_type\s*:\s*(\w+)\s*;', line)
             if match:
                 timing_type = match.group(1)
-            match = re.match(r'\s*(\w+)\(\w+\)\s*{', line)
+            known = pin in inputs or pin in outputs
+            constraint = known and timing_type in CHECKS and pin in inputs
+
+            match = re.match(r'(\s*)(\w+)\((\w+)\)(\s*{\s*)$', line)
             if match:
-                table_name = match.group(1)
+                table_name = match.group(2)
+                if constraint and table_name in ("rise_constraint", "fall_constraint"):
+                    line = f"{match.group(1)}{table_name}({TEMPLATE}){match.group(4)}"
+            if constraint and table_name in ("rise_constraint", "fall_constraint") and re.match(r"\s*index_\d\(", line):
+                continue
 
             match = re.match(r'(\s*values\(")([^"]*)("\);\s*)$', line)
-            known = pin is not None and ((pin, "setup") in block or (pin, side) in block)
             if match and known:
                 values = [float(value) for value in match.group(2).split(",")]
                 new = None
-                if timing_type == "setup_rising" and (pin, "setup") in block:
-                    new = [block[(pin, "setup")]] * len(values)
-                elif timing_type == "hold_rising" and (pin, "hold") in block:
-                    new = [block[(pin, "hold")]] * len(values)
-                elif timing_type == "rising_edge" and table_name in ("cell_rise", "cell_fall") and (pin, side) in block:
-                    shift = block[(pin, side)] - model[(pin, side)]
+                edge = EDGES.get(table_name)
+                if constraint and table_name in ("rise_constraint", "fall_constraint"):
+                    curve = inputs[pin][(CHECKS[timing_type], edge)]
+                    new = [curve[slew] for slew in slews]
+                    indent = re.match(r"\s*", line).group(0)
+                    lines.append(f'{indent}index_1("{index}");\n')
+                elif timing_type == "rising_edge" and table_name in ("cell_rise", "cell_fall") and pin in outputs:
+                    kind = f"{side}_{edge}"
+                    if (pin, kind) not in block or (pin, kind) not in model:
+                        sys.exit(f"{nominal}: no {kind} figure for {pin}")
+                    shift = block[(pin, kind)] - model[(pin, kind)]
                     new = [value + shift for value in values]
                 elif timing_type not in ("rising_edge", "min_clock_tree_path", "max_clock_tree_path"):
                     sys.exit(f"{nominal}: pin {pin} has an arc of type {timing_type}")
                 if new is not None:
                     line = match.group(1) + ",".join(f"{value:.5f}" for value in new) + match.group(3)
-                    changed.setdefault(pin, set()).add(timing_type)
+                    changed.setdefault(pin, set()).add((timing_type, table_name))
             lines.append(line)
 
     # Every figure of the block's table must have found its arc
-    for (name, kind) in block:
-        wanted = {"setup": "setup_rising", "hold": "hold_rising", side: "rising_edge"}.get(kind)
-        if wanted and wanted not in changed.get(name, set()):
-            sys.exit(f"{nominal}: no {wanted} arc for {name}")
+    for name in inputs:
+        for timing_type in CHECKS:
+            for table_name in ("rise_constraint", "fall_constraint"):
+                if (timing_type, table_name) not in changed.get(name, set()):
+                    sys.exit(f"{nominal}: no {table_name} of a {timing_type} arc for {name}")
+    for name in outputs:
+        for table_name in ("cell_rise", "cell_fall"):
+            if ("rising_edge", table_name) not in changed.get(name, set()):
+                sys.exit(f"{nominal}: no {table_name} of a rising_edge arc for {name}")
+    if inputs and not template_written:
+        sys.exit(f"{nominal}: no cell group to put the slew template ahead of")
 
     with open(out_path, "w") as out:
         out.writelines(lines)
-    print(f"{out_path}: {len(changed)} pins carry the derated {side} timing of the block")
+    print(f"{out_path}: {len(changed)} pins carry the derated {side} timing of the block, "
+          f"input checks at {index} ps of slew")
 
 
 main()

@@ -77,25 +77,43 @@ set_output_delay 0 -clock clk $core_outputs
 set_output_delay 0 -clock apb_pclk $apb_outputs
 
 # TABLE
-# Setup and hold requirement of each input against its clock pin, and the
-# latest and earliest clock-to-output of each output
+# Setup and hold of each input against its clock pin, for each data edge at
+# each input slew, and the latest and earliest clock-to-output of each
+# output edge. The slews span the chip's drivers, from a strong cell on a
+# short wire to the library's 320 ps transition limit, which the chip's
+# repair keeps every net under.
+proc edge_slacks {port edge} {
+  set late [get_property $port slack_max_$edge]
+  set early [get_property $port slack_min_$edge]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    error "[get_full_name $port] $edge is not timed: slack $late and $early"
+  }
+  return [list $late $early]
+}
+
 set file [open $table w]
-foreach {kind period ports} [list input 813.8 $core_inputs input 10000 $apb_inputs \
-    output 813.8 $core_outputs output 10000 $apb_outputs] {
+foreach {period ports} [list 813.8 $core_outputs 10000 $apb_outputs] {
   foreach port $ports {
-    set name [get_full_name $port]
-    if {$name in {apb_paddr[0] apb_paddr[1]}} continue
-    set late [get_property $port slack_max]
-    set early [get_property $port slack_min]
-    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
-      error "$name is not timed: slack $late and $early"
+    foreach edge {rise fall} {
+      lassign [edge_slacks $port $edge] late early
+      puts $file [format "%s late_%s %.2f" [get_full_name $port] $edge [expr {$period - $late}]]
+      puts $file [format "%s early_%s %.2f" [get_full_name $port] $edge $early]
     }
-    if {$kind eq "input"} {
-      puts $file [format "%s setup %.2f" $name [expr {$period - $late}]]
-      puts $file [format "%s hold %.2f" $name [expr {-$early}]]
-    } else {
-      puts $file [format "%s late %.2f" $name [expr {$period - $late}]]
-      puts $file [format "%s early %.2f" $name $early]
+  }
+}
+
+set slews {10 20 40 80 160 320}
+foreach slew $slews {
+  set_input_transition $slew [concat $core_inputs $apb_inputs]
+  foreach {period ports} [list 813.8 $core_inputs 10000 $apb_inputs] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name in {apb_paddr[0] apb_paddr[1]}} continue
+      foreach edge {rise fall} {
+        lassign [edge_slacks $port $edge] late early
+        puts $file [format "%s setup_%s@%s %.2f" $name $edge $slew [expr {$period - $late}]]
+        puts $file [format "%s hold_%s@%s %.2f" $name $edge $slew [expr {-$early}]]
+      }
     }
   }
 }

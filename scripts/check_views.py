@@ -34,28 +34,42 @@ def compare(corner, block_path, model_path):
     block = read_table(block_path)
     model = read_table(model_path)
     side = SIDE[corner]
+    other = "early" if side == "late" else "late"
     failures = 0
     worst = {}
+    compared = 0
+    slews = set()
     for (port, kind), value in sorted(block.items()):
-        if kind in ("late", "early") and kind != side:
+        match = re.fullmatch(r"(setup|hold|late|early)_(rise|fall)(?:@([\d.]+))?", kind)
+        if match is None:
+            raise SystemExit(f"FAIL views: {block_path} has a figure of unknown kind '{port} {kind}'")
+        check, _, slew = match.groups()
+        if check == other:
             continue
+        if slew:
+            slews.add(float(slew))
+        compared += 1
         if (port, kind) not in model:
             print(f"FAIL liberty {corner}: {port} {kind} missing from the model")
             failures += 1
             continue
         difference = model[(port, kind)] - value
-        group = re.sub(r"\[\d+\]$", "", port).rstrip("0123456789") + " " + kind
+        group = re.sub(r"\[\d+\]$", "", port).rstrip("0123456789") + " " + check
         if group not in worst or abs(difference) > abs(worst[group][1]):
-            worst[group] = (port, difference)
+            worst[group] = (f"{port} {kind}", difference)
         if abs(difference) > TOLERANCE_PS:
             print(f"FAIL liberty {corner}: {port} {kind} block {value:.2f} ps, model {model[(port, kind)]:.2f} ps")
             failures += 1
-    for group, (port, difference) in sorted(worst.items()):
-        print(f"  {corner} {group:<16} worst {difference:+7.2f} ps at {port}")
+    if len(slews) < 2:
+        print(f"FAIL liberty {corner}: the input checks are taken at {len(slews)} input slews")
+        failures += 1
+    for group, (where, difference) in sorted(worst.items()):
+        print(f"  {corner} {group:<16} worst {difference:+7.2f} ps at {where}")
+    print(f"  {corner} {compared} figures compared, rise and fall, inputs at {len(slews)} slews "
+          f"({', '.join(f'{slew:g}' for slew in sorted(slews))} ps)")
 
     # The side that the view does not carry, for the record
-    other = "early" if side == "late" else "late"
-    spread = [model[key] - block[key] for key in block if key[1] == other and key in model]
+    spread = [model[key] - block[key] for key in block if key[1].startswith(other + "_") and key in model]
     if spread:
         print(f"  {corner} {other} clock-to-output is not in this view: model minus block {min(spread):+.1f} to {max(spread):+.1f} ps")
     return failures

@@ -2,7 +2,7 @@
 # Each check-NAME runs one script, and each check-NAME-bad passes only when
 # that script refuses its bad input for the expected reason.
 CHECKS_OUT := build/checks
-CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views
+CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views liberty-flat fanout
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
 
@@ -83,3 +83,24 @@ check-views-bad:
 	@for reason in 'liberty ss: duc_i0.7. setup' 'lef: pin dac_valid'; do \
 	  grep -qE "^FAIL $$reason" $(CHECKS_OUT)/views_bad/check.log || { echo "FAIL views edited model and abstract: $$reason was not refused"; exit 1; }; \
 	done
+
+# LIBERTY MODELS AGAINST FLAT TIMING
+check-liberty-flat:
+	@OUT=$(CHECKS_OUT)/liberty_flat scripts/check_liberty_flat.sh
+
+check-liberty-flat-bad:
+	@python3 scripts/liberty_flat_bad.py $(VIEWS) tests/cases/checks_liberty_flat/edits.txt $(CHECKS_OUT)/liberty_flat_bad/views
+	$(call expect_refusal,OUT=$(CHECKS_OUT)/liberty_flat_bad VIEWS=$(CHECKS_OUT)/liberty_flat_bad/views scripts/check_liberty_flat.sh,liberty flat edited models,$(CHECKS_OUT)/liberty_flat_bad/check.log,^FAIL liberty flat (ss setup: capture_dac_valid|ff hold: launch_duc_i1_3) .* optimistic)
+	@for reason in 'ss setup: capture_dac_valid .* optimistic' 'ff hold: launch_duc_i1_3 .* optimistic'; do \
+	  grep -qE "^FAIL liberty flat $$reason" $(CHECKS_OUT)/liberty_flat_bad/check.log || { echo "FAIL liberty flat edited models: $$reason was not refused"; exit 1; }; \
+	done
+
+# HIGH-FANOUT REGISTERS
+check-fanout:
+	@OUT=$(CHECKS_OUT)/fanout scripts/check_fanout.sh
+
+check-fanout-bad:
+	@mkdir -p $(CHECKS_OUT)/fanout_bad
+	@grep -v -F -f tests/cases/checks_fanout/removed_entry.txt scripts/fanout_function.txt > $(CHECKS_OUT)/fanout_bad/function.txt; \
+	  ! cmp -s scripts/fanout_function.txt $(CHECKS_OUT)/fanout_bad/function.txt || { echo "FAIL fanout seed table not listed: no entry removed"; exit 1; }
+	$(call expect_refusal,OUT=$(CHECKS_OUT)/fanout_bad FANOUT_FUNCTION=$(CHECKS_OUT)/fanout_bad/function.txt scripts/check_fanout.sh,fanout seed table not listed,$(CHECKS_OUT)/fanout_bad/check.log,^FAIL fanout: u_clipper.u_rsqrt.clp_s3_seed_index.[0-9]+. pays to clone)
