@@ -77,9 +77,8 @@ if {$repaired} {
   # so an endpoint can stay under the margin round after round. From the
   # second round each such endpoint with setup to spare gets one buffer in
   # front of it, placed at its pin.
-  set inserted 0
+  set endpoints {}
   if {$::env(ECO_ROUND) > 1} {
-    set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
                     -group_path_count 1000 -endpoint_path_count 1] {
       set pin [$path pin]
@@ -88,31 +87,39 @@ if {$repaired} {
         lappend endpoints [get_full_name $pin]
       }
     }
-    # insert_buffer stopped with signal 11 on the routed database, so the
-    # buffer is put in by hand: its input on the old net, its output driving
-    # the endpoint alone.
-    set master [$db findMaster $hold_buffer_cell]
-    foreach name [lsort -unique $endpoints] {
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
-      set net [$iterm getNet]
-      set box [$iterm getBBox]
-      set buffer [odb::dbInst_create $block $master eco_hold_$::env(ECO_ROUND)_$inserted]
-      set output [odb::dbNet_create $block eco_hold_net_$::env(ECO_ROUND)_$inserted]
-      $iterm disconnect
-      $iterm connect $output
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr inserted
+  }
+
+  # Every edit from here on is tracked, so that the incremental global route
+  # gives each new or changed net its guides. The endpoints are found before,
+  # because find_timing_paths stopped with signal 11 once it had started.
+  global_route -start_incremental
+
+  # insert_buffer stopped with signal 11 on the routed database, so the
+  # buffer is put in by hand: its input on the old net, its output driving
+  # the endpoint alone.
+  set inserted 0
+  set master [$db findMaster $hold_buffer_cell]
+  foreach name [lsort -unique $endpoints] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $master eco_hold_$::env(ECO_ROUND)_$inserted]
+    set output [odb::dbNet_create $block eco_hold_net_$::env(ECO_ROUND)_$inserted]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    incr inserted
+  }
+  if {$::env(ECO_ROUND) > 1} {
     puts "ECO: $inserted hold buffers in front of endpoints that the last round left under the margin"
   }
 
-  global_route -start_incremental
   # Rebuffering on the routed database stopped with RSZ-0074 (a tree from the
   # global routes that misses a pin), so this round only sizes and swaps.
   if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] max] < 0} {
@@ -160,6 +167,11 @@ if {$repaired} {
   detailed_route -output_drc $out_dir/route_drc.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
   if {![design_is_routed]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "Unrouted: [$net getName]"
+      }
+    }
     error "nets are left unrouted after the ECO"
   }
   estimate_parasitics -placement
