@@ -13,7 +13,7 @@ STA := sta -no_init -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place timing check ci-place test-floorplan-bad clean FORCE
-.PHONY: cts global_route detail_route eco final views signoff
+.PHONY: cts global_route detail_route eco final views signoff hold-buffers
 
 all: timing check
 
@@ -232,6 +232,15 @@ $(BUILD)/timing/timing.rpt: $(BUILD)/timing/inputs.sha
 	@grep -E "^(WNS|TNS)" $@
 
 timing: $(BUILD)/timing/timing.rpt
+
+# Hold buffers of the routed database by endpoint class and clock arrival at FF
+REPORTS ?= build/reports
+hold-buffers: $(BUILD)/final/final.odb
+	@mkdir -p $(REPORTS)
+	DB=$< SPEF=$(BUILD)/final/final.spef EARLIER_DB=$(BUILD)/cts/cts.odb THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/hold_buffers.tcl > $(REPORTS)/hold_buffers.log 2>&1 \
+	  || { tail -20 $(REPORTS)/hold_buffers.log; exit 1; }
+	@sed -n '/^Hold buffers in/,$$p' $(REPORTS)/hold_buffers.log | tee $(REPORTS)/hold_buffers.rpt
 
 check: $(BUILD)/scan_stitch/scan_stitch.odb
 	@mkdir -p $(BUILD)/check

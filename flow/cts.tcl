@@ -67,8 +67,11 @@ proc driver_xy {net} {
   return {0 0}
 }
 
-# Each register file gets a leaf buffer of its own, on the net that feeds the
-# nearest register leaf, so its clock pins sit at the registers' level.
+# Each register file gets a leaf buffer of its own, two levels above the
+# nearest register leaf, so its clock pins arrive about 20 ps ahead of the
+# flops that launch into it. Every input of a register file needs 50 ps of
+# hold, and clocked level with the flops its address and data bits took one
+# to four hold buffers each.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
 # Taken in name order, because the order of the object handles changes from
@@ -101,6 +104,11 @@ foreach inst $macro_insts {
   }
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set feed [[[$iterm getInst] findITerm A] getNet]
     }
   }
