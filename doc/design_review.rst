@@ -210,3 +210,62 @@ repository that covers it. Bench runs are named by their plusargs in
      - Every figure in ``doc/`` and the README names its run and was
        brought to route_08.
      - route_08.
+   * - F1
+     - Nothing showed which registers drive wide fanouts from placed
+       timing. On route_09's placement 56 registers reached 40 sinks or
+       more, and the reorder's kept copy of the first half-band's phase
+       ring was gone: synthesis merged the unmarked ring into the kept one,
+       so one flop drove the entry muxes in the west and the reorder 51 um
+       away.
+     - moderate
+     - ``make check-fanout`` tables every register over 24 leaf sinks on
+       the placed database against its stage's worst slack and its sinks'
+       unit regions, and fails on one that pays to clone and is neither
+       cloned nor listed as fanout that is the function. Both phase rings
+       carry keep. The table and the decision for each class are in the
+       specification.
+     - ``make check-fanout`` and its bad case; the table of route_12.
+   * - F2
+     - Each sign-off run draws 44 of the die's 216 DRC windows, so macro
+       edges, band edges and strap vias elsewhere had never been checked.
+     - moderate
+     - Sign-off's DRC ran with 20 further seeds on the release 1.1 build,
+       each in its own folder.
+     - route_12: the seeds and their verdicts.
+   * - F3
+     - ``make check-views`` compared the Liberty models with the same block
+       timing that set them. Timed flat in a top, the release 1.0 models
+       read up to 28.3 ps optimistic for setup at SS on the inputs, since
+       their scalar checks assumed an ideal edge, and 3.9 ps optimistic for
+       hold on ``apb_irq``.
+     - moderate
+     - Setup and hold are tables over six input slews for each data edge,
+       and each output edge takes its own shift. ``make check-liberty-flat``
+       times a top of 212 registers with each model and flat, within
+       bounds derived in the integration notes.
+     - ``make check-liberty-flat`` and its bad case; route_12.
+   * - F4
+     - FF hold ended at +9.68 ps, under the flow's 10 ps margin: a swap to
+       RVT lightens its driver's load, which sped up launching flops on
+       scan links beside the swapped gates.
+     - minor
+     - Recovery puts back every swapped cell on a net of a path under the
+       hold floor and stops with an error if hold ends under it.
+     - Sign-off's FF hold in route_12.
+   * - F5
+     - 2,435 hold buffers (4.3% of the cells) with no record of where they
+       sit. The register files were clocked level with the flops that
+       launch into them, so their 50 ps input hold took one to four buffers
+       on each address and data bit.
+     - minor
+     - The register files' clock buffers hang two levels above the nearest
+       register leaf. ``scripts/hold_buffers.tcl`` breaks the buffers down
+       by endpoint class and clock arrival.
+     - Hold buffer tables of route_10 and route_12.
+   * - F6
+     - The routed result did not repeat at a fixed thread count.
+     - minor
+     - The clock tree stage took the register files in the order of their
+       object handles; it now takes them by name. Every stage's database
+       repeats byte for byte.
+     - Stage databases of route_11 and route_12 compared.

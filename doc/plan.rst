@@ -472,6 +472,102 @@ the stages.
 The shift by ``e >> 1`` is applied to ``Tq`` ahead of the gain product,
 keeping 15 fraction bits, which gives exactly ``(Tq * Y1) >> (e >> 1)``.
 
+High-fanout registers
+---------------------
+
+Wide fanouts are judged on the detailed placement, before the clock tree,
+at SS with ideal clocks and wires estimated from placement.
+``make check-fanout`` (``scripts/fanout_table.tcl``) counts each register's
+leaf sinks through buffers and inverters and lists every register with more
+than 24, with its buffer levels, the extent of its sinks, its unit and
+stage, the worst setup slack of the paths it launches and the worst slack of
+its stage (of its unit outside the main chain). It splits the sinks into
+two groups by position and names the unit region of each, a point belonging
+to the unit that owns most of the eight registers nearest to it.
+
+A register pays to clone when its slack lies within 30 ps of its stage's
+worst, so that its buffer tree can limit the stage, or when its sinks form
+two groups at least 40 um apart in two units' regions with a quarter of the
+sinks or more in each. Closer groups cost one buffer and a short wire, which
+the slack rule already judges. The check fails when a register that pays is
+neither cloned nor listed in ``scripts/fanout_function.txt``, which gives
+for each fanout that is the function itself the reason it cannot be split.
+
+On the release 1.1 placement (route_12) 102 registers exceed 24 sinks and
+18 of them pay, all by the slack rule and all listed as function:
+
+.. list-table:: Registers over 24 sinks by class (route_12, placed, SS)
+   :header-rows: 1
+
+   * - Class
+     - Largest
+     - Sinks
+     - Slack, ps
+     - Group worst, ps
+     - Decision
+   * - histogram read-out bin (``rd_s1_bin``), bank and word selects
+     - ``u_post_hist1.rd_s1_bin[0]``
+     - 769
+     - +140.2
+     - +17.3
+     - no clone, 123 ps to spare
+   * - histogram update mantissa and bin bits (``hist_s1_mant``,
+       ``hist_s1_bin``), bank selects ``hist_s2_sel_*``, write enables
+     - ``u_pre_hist1.hist_s1_mant[14]``
+     - 261
+     - +88 to +446
+     - +17.3
+     - no clone, 70 ps or more to spare
+   * - HB2 path select
+     - ``u_hb2.hb2_s2_path``
+     - 167
+     - +233.3
+     - +65.4
+     - no clone
+   * - seed table address
+     - ``u_rsqrt.clp_s3_seed_index[4]``
+     - 85
+     - +131.8
+     - +127.4
+     - function, one table
+   * - multiplier operands ``clp_s8_y1``, ``clp_s10_gain``
+     - ``u_rsqrt.clp_s8_y1[4]``
+     - 42
+     - +137.7
+     - +137.7
+     - function, one product
+   * - reorder sign bits ``sample_out[15]``, ``[31]``
+     - ``u_reorder.sample_out[31]``
+     - 35
+     - +105.2
+     - +95.0
+     - function, one squarer
+   * - regrowth shift amount, valid and peak
+     - ``u_monitor0.rgm_s3_valid``
+     - 50
+     - +329.8 to +425.6
+     - +204.0 to +329.8
+     - function for ``rgm_s3_exp[0]`` and ``post_valid``, otherwise no
+       clone
+
+The four histograms take their read-out bin from one register block, so
+synthesis merges their equal read-out registers, and the kept copy of
+``rd_s1_bin[0]`` reads the valid bit of all eight banks (513 sinks at the
+post-interpolation banks and 256 at the pre-clip ones). Reading the valid
+bits in two levels would shorten the 128-to-1 select, but the lowest bin
+bit would still reach 64 two-input selects per bank, and the read would
+take one more cycle, for a path that has 123 ps to spare. We keep one
+level.
+
+The first half-band's phase ring reaches the delay line's entry selects in
+the west, and the reorder's select 51 um east of them. The reorder has its
+own copy of the ring, and both copies carry the synthesis keep attribute,
+because synthesis merged the unmarked ring into the marked one in release
+1.0, which left one flop for both groups (route_09's placement). With both
+kept, no ring bit exceeds 24 sinks. The context selects of the first
+half-band and the threshold registers, which the requirements name as
+risks, stay at 24 sinks or fewer.
+
 Floorplan
 ---------
 
