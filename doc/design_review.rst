@@ -251,7 +251,8 @@ repository that covers it. Bench runs are named by their plusargs in
      - minor
      - Recovery puts back every swapped cell on a net of a path under the
        hold floor and stops with an error if hold ends under it.
-     - Sign-off's FF hold in route_12.
+     - Power recovery's log and sign-off's FF hold in route_12 (+9.995 ps,
+       the flow reading +10.0 ps).
    * - F5
      - 2,435 hold buffers (4.3% of the cells) with no record of where they
        sit. The register files were clocked level with the flops that
@@ -261,7 +262,7 @@ repository that covers it. Bench runs are named by their plusargs in
      - The register files' clock buffers hang two levels above the nearest
        register leaf. ``scripts/hold_buffers.tcl`` breaks the buffers down
        by endpoint class and clock arrival.
-     - Hold buffer tables of route_10 and route_12.
+     - Hold buffer tables of route_09 and route_11 (``runs/route_11.rst``), ``make hold-buffers``.
    * - F6
      - The routed result did not repeat at a fixed thread count.
      - minor

@@ -5,7 +5,7 @@ Cutter-CFR integration notes
 the outline frozen at RTL freeze, with its eight register file macros in a
 row along the north edge. The chip carries four instances. Port functions
 and registers are in the interface specification. Every figure below comes
-from the release run route_09 unless another run is named.
+from the release run route_12 (release 1.1) unless another run is named.
 
 Placement
 ---------
@@ -60,7 +60,7 @@ running north to south on a 12.096 um pitch; the LEF abstract gives their
 places. The chip's grid above M9, or its bumps, must land on every strap.
 Below them the block has M8 straps on a 5.4 um pitch, M7 straps between
 the keep-out bands, M6 straps on a 2.7 um pitch and M5 straps down to the M1
-and M2 rails. The register files take about 70 mW of the block's 101.2 mW at
+and M2 rails. The register files take about 70 mW of the block's 101.3 mW at
 SS, through M5 straps on a 1.08 um pitch over their M4 supply stripes.
 
 Sign-off holds the static drop to 2% of the supply with the block fed at
@@ -79,8 +79,9 @@ repeater carry it east along the centre line to the root of the tree,
 whose leaves serve at most 22 registers each. The trunk has double spacing,
 and three times the minimum width on M6 and M7, since the DRC deck refuses
 wires of an even multiple. Each of the four clock gates has its own subtree,
-and the register files hang on leaf buffers of their own, so they are
-clocked with the registers. ``apb_pclk`` has a buffered trunk from its south
+and the register files hang on leaf buffers of their own, two levels above
+the nearest register leaf, so they are clocked about 20 ps ahead of the
+registers that launch into them. ``apb_pclk`` has a buffered trunk from its south
 pin and a small tree.
 
 The mean arrival at the registers, from the clock pin, on the routed and
@@ -94,24 +95,24 @@ extracted block, is sign-off's figure:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 251
-     - 191
-     - 157
+     - 257
+     - 195
+     - 160
    * - ``apb_pclk``
-     - 107
-     - 81
-     - 67
+     - 110
+     - 83
+     - 69
 
-The registers on port paths lie within 13.8 ps of the mean on ``clk`` and
-1.7 ps on ``apb_pclk`` at SS. The chip's tree must allow for this insertion
+The registers on port paths lie within 9.1 ps of the mean on ``clk`` and
+3.5 ps on ``apb_pclk`` at SS. The chip's tree must allow for this insertion
 delay at each instance's clock pin, and the Liberty models carry it in their
-arcs. Hold inside the block is met by at least 9.68 ps at FF. The block's
+arcs. Hold inside the block is met by at least 9.995 ps at FF. The block's
 hold repair keeps 6 ps of its margin for timing the block flat in the chip,
 with other parasitics and clock arrivals, and the rest for the difference
 between the flow's reading and sign-off's.
 
 Most logic cells are RVT (74.8% of cells) after power recovery, and
-main-chain paths keep about 11 ps of setup slack at SS. Those paths lie
+main-chain paths keep about 10 ps of setup slack at SS. Those paths lie
 wholly inside the block, so the chip's own timing does not change them.
 
 Modes and constraints
@@ -188,14 +189,14 @@ pattern shifted through a chain of n flops arrives inverted n times.
      - Clock
      - Ports
      - Flops each
-   * - 0
-     - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 564
-   * - 1 to 14
+   * - 0 to 6, 8 to 13
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
      - 565
+   * - 7, 14
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 566
    * - 15
      - ``apb_pclk``
      - ``scan_in[15]``, ``scan_out[15]``
@@ -275,23 +276,23 @@ differs as below, measured by ``make check-views``:
      - FF earliest
      - FF latest
    * - ``dac_*``
-     - 371.8 to 459.6
-     - 431.8 to 549.3
-     - 212.2 to 261.1
-     - 244.9 to 300.8
+     - 368.3 to 483.6
+     - 425.8 to 556.6
+     - 211.9 to 264.1
+     - 244.1 to 303.7
    * - ``apb_*``
-     - 209.9 to 309.0
-     - 244.1 to 435.2
-     - 116.8 to 165.1
-     - 134.6 to 228.1
+     - 203.4 to 310.4
+     - 235.9 to 422.8
+     - 115.5 to 162.7
+     - 133.4 to 226.6
    * - ``scan_out``
-     - 260.4 to 447.1
-     - 307.8 to 517.4
-     - 146.2 to 264.6
-     - 168.1 to 305.9
+     - 256.3 to 467.0
+     - 293.1 to 531.2
+     - 142.2 to 281.6
+     - 162.6 to 319.3
 
-A chip timed with the SS model for hold at SS reads the outputs up to 155 ps
-late (``apb_irq``, 72 ps on ``dac_valid``), which is optimistic. Hold at the
+A chip timed with the SS model for hold at SS reads the outputs up to 165 ps
+late (``apb_irq``, 89 ps on ``dac_valid``), which is optimistic. Hold at the
 chip must be judged with the FF model, or flat.
 
 .. list-table::
@@ -303,10 +304,10 @@ chip must be judged with the FF model, or flat.
      - Not checked
    * - ``cutter_cfr.gds``
      - layout, register files as empty cells
-     - sign-off's DRC (on its sampled windows) and LVS tracing of metal to
-       the cells' pins
-     - DRC beyond the sampled windows; device-level LVS, which the kit
-       has no deck for
+     - sign-off's DRC on 21 draws of 44 sampled windows each (the default
+       draw and seeds 2 to 21), and LVS tracing of metal to the cells' pins
+     - DRC beyond the sampled windows, whose union no record gives;
+       device-level LVS, which the kit has no deck for
    * - ``cutter_cfr.lef``
      - abstract, M7 bands free
      - ``make check-views``: every port has a pin on its planned edge and
@@ -338,7 +339,8 @@ chip must be judged with the FF model, or flat.
 The Liberty check sets each model's checks from the same block timing that
 it compares them with, so on the inputs it shows that the models carry
 those figures and that OpenSTA reads them as meant, not a second,
-independent timing of the block.
+independent timing of the block. The flat check below is the independent
+one.
 
 Checking the models against flat timing
 ---------------------------------------
@@ -386,10 +388,10 @@ At the boundary the two runs differ in the following:
   at the clock pin (under 1 ps) add well under 1 ps, and no cell is common
   to the top and block clock paths, so no reconvergence credit differs.
 
-The views built with the slew tables give the following differences, model
-slack minus flat slack in ps, positive where the model is optimistic:
+The views of route_12 give the following differences, model slack minus
+flat slack in ps, positive where the model is optimistic:
 
-.. list-table:: Model against flat timing, models with slew tables
+.. list-table:: Model against flat timing, route_12
    :header-rows: 1
 
    * - Ports
@@ -400,50 +402,50 @@ slack minus flat slack in ps, positive where the model is optimistic:
      - FF hold, mean
    * - ``duc_i0`` to ``duc_q1``
      - 64
-     - -0.29
-     - -0.11
-     - +0.85
-     - +0.78
+     - -0.38
+     - -0.13
+     - +0.89
+     - +0.79
    * - ``duc_strobe``
      - 1
-     - -0.03
-     - -0.03
+     - -0.04
+     - -0.04
      - +0.61
      - +0.61
    * - ``apb_psel``, ``apb_pwrite``
      - 2
-     - -0.24
-     - -0.16
-     - +0.77
-     - +0.76
+     - -0.18
+     - -0.15
+     - +0.78
+     - +0.78
    * - ``apb_paddr[11:2]``
      - 10
-     - -1.36
-     - -0.55
-     - +1.72
-     - +1.07
+     - -1.22
+     - -0.63
+     - +1.55
+     - +1.09
    * - ``apb_pwdata``
      - 32
-     - -0.24
-     - -0.08
+     - -0.21
+     - -0.10
      - +0.79
      - +0.77
    * - ``dac_*``, ``dac_valid``
      - 65
-     - -1.59
-     - -1.51
+     - -1.69
+     - -1.52
      - -0.40
      - -0.37
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - 34
-     - -0.70
-     - -0.56
-     - -0.20
-     - -0.18
+     - -0.63
+     - -0.57
+     - -0.19
+     - -0.17
    * - ``apb_irq``
      - 1
-     - -1.41
-     - -1.41
+     - -1.12
+     - -1.12
      - -0.21
      - -0.21
 
@@ -480,9 +482,10 @@ and the 0.13 ps per fF at FF. The 1 ps covers the interpolation (0.5 ps),
 the part of the input load error at FF that does not grow with C (0.6 to
 0.8 ps) and the clock pins. The output allowance is the output load error
 from the tables (1.4 and 0.6 ps), rounded up to 1.5 and 0.6 ps. The
-nearest results are ``capture_dac_q0_7`` at SS (1.59 ps pessimistic
-against 2.5 ps) and ``launch_apb_pwdata_9`` at FF (0.78 ps optimistic
-against 1.21 ps). A register that is timed in one run and not the other
+nearest results are ``capture_dac_i0_11`` at SS (1.69 ps pessimistic
+against 2.5 ps) and ``launch_duc_i1_3`` at FF (0.79 ps optimistic against
+1.22 ps) in route_12. On route_09's block with the same kind of models they
+were 1.59 and 0.78 ps. A register that is timed in one run and not the other
 fails. An edited SS model with the clock-to-output of ``dac_valid`` 5 ps
 short reads 3.5 ps optimistic and is refused, as is an FF model with the
 hold of ``duc_i1[3]`` 4 ps low (4.8 ps optimistic). The release 1.0 models

@@ -753,10 +753,14 @@ reset synchronisers.
 Left to itself, the tree builder would put the register files on a tree of
 their own, clocked well ahead of the flops. Their clock pins (``rclk`` and
 ``wclk``, 25 fF each) are therefore disconnected while the tree is built.
-Each file then gets a ``BUFx16f`` leaf buffer, fed from the net that drives
-the nearest register leaf and placed 3 um from its clock pins in the
-channel. In route_09 the files' clock pins arrive at 266 to 276 ps at SS,
-against 235 to 275 ps for the flops.
+Each file then gets a ``BUFx16f`` leaf buffer, fed from the net two levels
+above the nearest register leaf and placed 3 um from its clock pins in the
+channel. The files thus clock about 20 ps ahead of the flops that launch
+into them. Every input of a file needs 50 ps of hold, against about 6 ps
+for a flop, and clocked level with the flops (release 1.0) their address
+and data bits took 753 hold buffers, against 221 now. The read path out of
+the files gains the same 20 ps. In route_12 the files' clock pins arrive at
+249 to 270 ps at SS (late arrival), against 285 to 297 ps in route_09.
 
 We measured the arrival at every register clock pin on route_09's routed
 database with the flow's extraction, one corner per session, taking each
@@ -784,7 +788,11 @@ to 0.03 ps.
      - 65.6 to 69.2 (3.5)
 
 On late-derated arrivals alone the ``clk`` skew is 41.1 ps at SS and
-36.4 ps at FF, and sign-off's skew figure is also 40.1 ps. Note that
+36.4 ps at FF, and sign-off's skew figure is also 40.1 ps. The table was not
+measured again for release 1.1. In route_12 sign-off's mean arrivals are
+257.2, 194.9 and 160.0 ps for ``clk`` and 109.6, 83.5 and 69.3 ps for
+``apb_pclk`` at SS, TT and FF, and its skew figure is 52.9 ps, because the
+register files are now the earliest clock pins. Note that
 ``report_clock_skew`` counts the clock gates' own clock pins, which sit
 about 100 ps higher in the tree, and read 155.7 ps on ``clk`` at SS in
 route_08.
@@ -832,7 +840,7 @@ Recovery margin, 10 ps
   hold on the worst paths (route_06), and gave every main-chain stage the
   same slack to 0.1 ps (route_08). Nothing after recovery slows a path, so
   the margin keeps every recovered path about 10 ps above sign-off's limit
-  (+11.17 ps in route_08, +10.02 ps in route_09).
+  (+11.17 ps in route_08, +10.02 ps in route_09, +10.05 ps in route_12).
 
 Recovery step, 10 ps
   One LVT to RVT swap costs about 5 to 15 ps at SS (an ``XOR2x2`` 14.4 ps
@@ -848,8 +856,23 @@ Hold margin, 10 ps
   repaired at this margin at the clock tree and at global route on estimated
   wires, and again by the ECO on each fresh extraction, because the
   estimate read up to 11.7 ps better than extraction at FF (route_07).
-  Sign-off reads +9.67 ps at FF in route_08 and +9.68 ps in route_09, since
-  recovery moved the worst path 0.3 ps after the last repair.
+  Power recovery holds the same floor. A swap to RVT lightens the load on
+  its driver, which can speed up a launching flop and shorten a path that
+  holds no swapped cell (a scan link beside the swapped gate), so recovery
+  puts back every swapped cell on a net of a path under the margin. In
+  route_09, before this rule, recovery took FF hold from +10.0 to +9.7 ps.
+  In route_12 the flow reads +10.0 ps at FF at the end of recovery and
+  sign-off reads +9.995 ps, which leaves the 6 ps for flat timing whole.
+
+Repeatability
+  Every stage repeats byte for byte at a fixed thread count. Route_11 and
+  route_12 were built in different folders from the same flow and gave
+  identical databases from synthesis to the recovered ECO database, and
+  extracted parasitics that differ only in their date line. Before release
+  1.1 the clock tree stage took the register files in the order of their
+  object handles, which changes from run to run, so two builds from equal
+  inputs differed from the clock tree on, by up to 0.1 ps in FF hold and
+  6.5 ps in the stage spread. No margin is kept for repeatability.
 
 Register file derate, 10%
   The register files have a typical view only, which stands in at SS and
@@ -904,14 +927,15 @@ Port budgets
 Per-stage setup slack
   The specification requires every register-to-register stage of the main
   chain to end within 60 ps of the worst one in routed setup slack. The
-  table is the release run's (route_09), on the routed database with
+  table is the release run's (route_12), on the routed database with
   sign-off's extracted SS parasitics and propagated clocks, as printed by
   ``make check-stage-slack`` (``scripts/check_stage_slack.sh``, which runs
   ``scripts/stage_slack.tcl``). A stage is found by its registers' name
   prefix, and its slack is the worst setup slack at those registers' data
-  pins. The stages lie within 40.3 ps of the worst, ``clp_s9`` at +10.0 ps.
+  pins. The stages lie within 37.3 ps of the worst, ``hb1_s2`` and ``hb2_s2`` at
+  +10.1 ps. In route_09 they lay within 40.3 ps.
 
-.. list-table:: Setup slack by stage at SS (route_09)
+.. list-table:: Setup slack by stage at SS (route_12)
    :header-rows: 1
 
    * - Stage
@@ -920,92 +944,92 @@ Per-stage setup slack
      - To the worst (ps)
    * - ``hb1_s1``
      - 639
-     - +11.2
-     - 1.1
+     - +11.8
+     - 1.7
    * - ``hb1_s2``
      - 87
-     - +11.2
-     - 1.1
+     - +10.1
+     - 0.0
    * - ``hb1_s3``
      - 32
-     - +26.1
-     - 16.1
+     - +22.6
+     - 12.5
    * - ``reo_out``
      - 32
-     - +50.3
-     - 40.3
+     - +47.4
+     - 37.3
    * - ``clp_s1``
      - 139
-     - +10.2
-     - 0.1
+     - +10.5
+     - 0.5
    * - ``clp_s2``
      - 169
-     - +12.6
-     - 2.6
+     - +19.1
+     - 9.1
    * - ``clp_s3``
      - 149
-     - +17.1
-     - 7.1
+     - +10.8
+     - 0.7
    * - ``clp_s4``
      - 190
-     - +12.3
-     - 2.3
+     - +14.5
+     - 4.4
    * - ``clp_s5``
      - 113
-     - +37.3
-     - 27.3
+     - +46.9
+     - 36.8
    * - ``clp_s6``
      - 117
-     - +12.0
-     - 2.0
+     - +11.1
+     - 1.0
    * - ``clp_s7``
      - 186
-     - +29.9
-     - 19.8
+     - +11.9
+     - 1.8
    * - ``clp_s8``
      - 82
-     - +25.5
-     - 15.5
-   * - ``clp_s9``
-     - 143
-     - +10.0
-     - 0.0
-   * - ``clp_s10``
-     - 52
-     - +26.3
-     - 16.3
-   * - ``clp_s11``
-     - 167
      - +11.0
      - 0.9
-   * - ``clp_s12``
-     - 34
-     - +21.0
-     - 10.9
-   * - ``hb2_s1``
-     - 446
-     - +12.2
-     - 2.1
-   * - ``hb2_s2``
-     - 131
+   * - ``clp_s9``
+     - 143
      - +10.8
      - 0.8
+   * - ``clp_s10``
+     - 52
+     - +12.8
+     - 2.8
+   * - ``clp_s11``
+     - 167
+     - +10.3
+     - 0.3
+   * - ``clp_s12``
+     - 34
+     - +17.1
+     - 7.0
+   * - ``hb2_s1``
+     - 446
+     - +12.8
+     - 2.8
+   * - ``hb2_s2``
+     - 131
+     - +10.1
+     - 0.0
    * - ``rgm_s1``
      - 546
-     - +27.7
-     - 17.7
+     - +11.2
+     - 1.2
    * - ``rgm_s2``
      - 96
-     - +13.7
-     - 3.7
+     - +11.9
+     - 1.9
    * - ``rgm_s3``
      - 58
-     - +12.0
-     - 2.0
+     - +11.5
+     - 1.5
    * - ``out_dac``
      - 64
-     - +31.5
-     - 21.5
+     - +16.2
+     - 6.1
 
 Scan test
 ---------

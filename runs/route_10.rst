@@ -1,8 +1,8 @@
 route_10: ECO round stopped on an unrouted net
 ==============================================
 
-``make final THREADS=8`` on an empty build folder, from the working tree
-of 2026-12-23 with the changes for release 1.1 up to then: both phase rings
+``make final THREADS=8`` on an empty build folder on 2026-12-23, with the
+flow of commit 7de6f36 and the changes for release 1.1 up to then: both phase rings
 kept, the clock tree stage taking the register files by name, and power
 recovery holding hold paths at the margin. The register files were still
 clocked at the leaf level. The run reached the ECO and stopped in its second
@@ -22,8 +22,12 @@ as new and gave them no guides, and the detailed router did not route them.
 In route_09 the two buffers of the second round routed by chance.
 
 The round now starts the incremental global route before its first edit,
-and lists every unrouted net before it stops. The second round of route_10
-then ran again from its first round's database and routed every net.
+and lists every unrouted net before it stops. With the start moved ahead of
+the search for the endpoints, ``find_timing_paths`` stopped with signal 11
+in ``sta::Path::vertex``, so the endpoints are found first and the route
+starts between the search and the edits. The second round of route_10 then
+ran again from its first round's database and routed every net (SS setup
++17.0 ps and FF hold +9.3 ps on estimated wires, 57,070 cells).
 
 Up to the ECO the run gave:
 
