@@ -161,3 +161,33 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 56,724, 52.55% at the floorplan
      - ``route_09.rst``
+   * - route_10
+     - 7de6f36
+     - ECO round 2, stopped on an unrouted net (flow's figures)
+     - +26.6
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 56,911 at global route
+     - ``route_10.rst``
+   * - route_11
+     - 32d7143
+     - make signoff on the rebuilt stages (SIGNOFF PASS, checks 18 of 18)
+     - +10.05
+     - 0
+     - +9.995
+     - 0
+     - 0
+     - 56,270, 52.63% at the floorplan
+     - ``route_11.rst``
+   * - route_12
+     - 3ab25e9
+     - release 1.1: one uninterrupted make signoff from a clean checkout, then signoff --release and 20 DRC seeds
+     - +10.05
+     - 0
+     - +9.995
+     - 0
+     - 0
+     - 56,270, 52.63% at the floorplan
+     - ``route_12.rst``
