@@ -335,3 +335,80 @@ Where requests meet
      - It is ignored and sets ``STATUS.STROBE_ERR`` and ``IRQ_STATUS.STROBE_ERR``.
    * - A missing strobe in phase 0
      - The inputs are captured anyway and the same error bits are set.
+
+Histogram unit
+--------------
+
+The histograms are one unit, ``cfr_histograms``, in the core clock domain.
+Its ports are listed below so that the unit can be tested alone. Binning,
+windows, swaps and the bank layout are as the specification gives them
+under Histograms. Every input is sampled on the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``rst_n``
+     - 1
+     - in
+     - synchronous core reset, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift; low in normal operation
+   * - ``pre_valid``, ``pre_path``
+     - 1, 1
+     - in
+     - one pre-clip sample of path ``pre_path`` in this cycle
+   * - ``pre_exp``, ``pre_mant``
+     - 5, 16
+     - in
+     - its exponent ``e`` and mantissa ``m``
+   * - ``post_valid0``, ``post_exp0``, ``post_mant0``
+     - 1, 5, 16
+     - in
+     - one post-interpolation sample of path 0 (the same for path 1)
+   * - ``hist_enable``, ``hist_window``
+     - 1, 5
+     - in
+     - ``HIST_CTRL.ENABLE`` and ``WINDOW``, read when a window starts
+   * - ``pre_swap``, ``post_swap``
+     - 1
+     - out
+     - one-cycle pulse when a bank of that kind has swapped and drained
+   * - ``pre_seq``, ``post_seq``
+     - 16
+     - out
+     - windows completed of each kind (``HIST_SEQ``)
+   * - ``rd_req``, ``rd_addr``
+     - 1, 12
+     - in
+     - one-cycle request to read the word at ``rd_addr`` (0x400 to 0xFFF)
+   * - ``rd_ack``, ``rd_data``
+     - 1, 32
+     - out
+     - one-cycle acknowledge with the word
+
+The pre-clip stream carries a path 0 sample at most every other cycle,
+with its path 1 partner in the next cycle. Each post-interpolation port
+carries at most one sample per cycle, and path 1's sample of an index
+arrives one cycle after path 0's. Windows are counted on path 0's samples
+and a path 1 sample goes to the bank of its partner.
+
+Only one read may be outstanding. ``rd_ack`` follows ``rd_req`` after five
+cycles when no swap is draining, and up to four cycles later when the
+request meets a swap of its kind. A read during ``rst_n`` is dropped.
+
+Each of the eight register files is clocked through its own clock gate.
+The file of bank ``b`` of histogram ``H`` (``u_pre_hist0``, ``u_pre_hist1``,
+``u_post_hist0``, ``u_post_hist1``) is ``H.g_bank[b].u_ram``. Its clock
+pins are on ``gated_clk``, and its read and write enables are ``ren`` and
+``wen`` there. With ``scan_en`` low, a rising edge reaches a file exactly
+when its ``ren`` or ``wen`` is high at that edge, and the file's contents
+and read data are as they would be with an ungated clock. With ``scan_en``
+high every edge reaches every file and ``ren`` and ``wen`` are low. After
+the first edge of ``rst_n`` no edge reaches any file until a read or an
+update is made after reset.

@@ -281,6 +281,55 @@ matching result, so back-to-back samples in one bin are counted exactly and
 nothing relies on the macro's behaviour for a read of the address being
 written.
 
+Each register file is clocked through a clock gate of its own
+(``cfr_clock_gate`` inside ``cfr_hist_ram``), which passes only the edges on
+which the file reads or writes. The gate's enable is the OR of the file's
+``port_ren`` and ``port_wen``, the flops that drive its ``ren`` and ``wen``
+pins one edge later. The gate is therefore open on exactly the edges that
+carry ``ren`` or ``wen``, and no macro sees either on a blocked edge. Both
+clock pins (``rclk`` and ``wclk``) stay on the one gated net, so a read and a
+write of one address still meet on one edge, as the macro model assumes.
+The cases that decide when a gate opens are listed below.
+
+.. list-table:: Edges that reach a register file
+   :header-rows: 1
+
+   * - Case
+     - Edges that reach the file
+   * - Filling, post-interpolation
+     - Every edge while its histogram counts, since each update reads in
+       stage 1 and writes back in stage 3.
+   * - Filling, pre-clip
+     - Every other edge, because one sample arrives every 2 cycles and its
+       read and write-back fall on edges of the same parity.
+   * - Frozen
+     - Only the edge of each APB read of its entries.
+   * - Bank swap with updates in flight
+     - Up to two updates that started before the swap still write into the
+       newly frozen bank. They raise that bank's ``port_wen``, so its gate
+       stays open for their write-backs, and the new fill bank's gate opens
+       with its first read. A hit on one bin on either side of the swap goes
+       to its own bank and is forwarded only within that bank.
+   * - APB read of the frozen bank
+     - The read raises ``port_ren`` of that bank one edge ahead of the macro
+       read, so the gate passes exactly that edge. A read that arrives with
+       the swap is held until the drain has ended, as above, and then opens
+       the gate the same way.
+   * - Histograms disabled (``HIST_CTRL.ENABLE`` clear)
+     - No update is made, so a file sees edges only for APB reads.
+   * - ``rst_n``
+     - ``port_ren`` and ``port_wen`` reset synchronously, so every gate is
+       closed from the first edge in reset, an update in flight is dropped
+       and no file is written. The first read or update after reset opens
+       its gate one edge ahead, as in normal operation, which includes an
+       APB read in the first cycle after reset.
+   * - ``apb_presetn`` alone
+     - No change, since the gates sit in the core domain.
+   * - Scan shift (``scan_en`` high)
+     - ``scan_en`` is each gate's test enable, as on the filter gates, so
+       every edge reaches every file. ``ren`` and ``wen`` are held low by
+       ``scan_en``, and no file is read or written.
+
 Valid samples
 -------------
 
@@ -655,6 +704,57 @@ on M4, 7,880 um on M5, 9,338 um on M6 and 42.0 um on M7. The longer runs
 take M5 and M6, where the supply straps cover 2 x 0.12 um of every 5.4 um
 (M5) and 2 x 0.288 um of every 2.7 um (M6) outside the macro row.
 
+Power
+-----
+
+Sign-off measures power on the routed netlist with the activity of the
+testbench's workload run, at SS with extracted parasitics, and adds 2 mW to
+each register file as the specification's estimate. In release 1.1
+(route_12) it read 101.3 mW, 69.9 mW of it in the eight register files.
+Their Liberty view (typical only) charges 1.345 pJ for each rising and each
+falling edge at each clock pin, or 5.38 pJ for a cycle on the two pins, and
+nothing for an idle cycle. Tied to ``clk``, every file therefore took
+6.61 mW of clock-pin power whether it was read or not, 0.13 mW in its data
+pins and the 2 mW estimate, 8.74 mW in all.
+
+With the gated clocks a file takes 6.61 mW times the share of edges that
+reach it, plus its data pins and the estimate. The table derives the
+expected power per file. All figures of the files rest on their
+typical-only model and are estimates.
+
+.. list-table:: Register-file power, mW, estimates
+   :header-rows: 1
+
+   * - File
+     - Edges that reach it
+     - Histograms counting
+     - Testbench workload
+   * - Post-interpolation fill bank (one per path)
+     - every edge
+     - 8.74
+     - 2.0
+   * - Pre-clip fill bank (one per path)
+     - every other edge
+     - 5.4
+     - 2.0
+   * - Frozen bank, either kind (four)
+     - APB reads only
+     - 2.0
+     - 2.0
+   * - Eight files
+     -
+     - 36.3
+     - 16.0
+
+The testbench's workload leaves ``HIST_CTRL.ENABLE`` at its reset value,
+so no histogram counts in it and every file sees only the 2 mW estimate.
+Sign-off's figure with that workload should therefore fall by about
+54 mW to about 47 mW, with the eight gates adding a few tens of
+microwatts. With the histograms counting, the files take about 20 mW more,
+about 68 mW for the block, which is the figure that the chip should plan
+for. The power that sign-off reports for the rest of the block is broken
+down by unit and kind in the run records (``make power-breakdown``).
+
 Power grid
 ----------
 
@@ -750,17 +850,34 @@ gates has a subtree of its own, with 3 buffers for each HB1 gate
 for its 93 registers, the 89 of chain 15 and the four flops of its two
 reset synchronisers.
 
-Left to itself, the tree builder would put the register files on a tree of
-their own, clocked well ahead of the flops. Their clock pins (``rclk`` and
-``wclk``, 25 fF each) are therefore disconnected while the tree is built.
-Each file then gets a ``BUFx16f`` leaf buffer, fed from the net two levels
-above the nearest register leaf and placed 3 um from its clock pins in the
-channel. The files thus clock about 20 ps ahead of the flops that launch
-into them. Every input of a file needs 50 ps of hold, against about 6 ps
-for a flop, and clocked level with the flops (release 1.0) their address
-and data bits took 753 hold buffers, against 221 now. The read path out of
-the files gains the same 20 ps. In route_12 the files' clock pins arrive at
-249 to 270 ps at SS (late arrival), against 285 to 297 ps in route_09.
+Each register file takes its clock from its own gate, which drives both of
+its clock pins (``rclk`` and ``wclk``, 25 fF each). Left to itself, the tree
+builder would put those gates on a tree of their own, clocked well ahead of
+the flops. The gates' clock inputs are therefore disconnected while the
+tree is built. Each gate is then fed from the net two levels above the
+nearest register leaf and placed 3 um from its file's clock pins in the
+channel. The RTL's ``ICGx1`` is swapped there for an LVT ``ICGx8DC``, whose
+delay into 50 fF is within 7 ps of the ``BUFx16f`` leaf buffer that
+release 1.1 used in its place. The files thus clock about 20 ps ahead of
+the flops that launch into them. Every input of a file needs 50 ps of
+hold, against about 6 ps for a flop, and clocked level with the flops
+(release 1.0) their address and data bits took 753 hold buffers, against
+221 in release 1.1. The read path out of the files gains the same 20 ps.
+In route_12 the files' clock pins arrive at 249 to 270 ps at SS (late
+arrival), against 285 to 297 ps in route_09.
+
+The gate's enable is launched by ``port_ren`` or ``port_wen`` at the flops'
+arrival and passes one OR gate into the gate's latch, which closes at the
+gate's own rising edge about 65 ps earlier (20 ps at the file's pins plus
+the gate's delay). At SS that leaves about 814 - 25 - 65 - 71 - 30 ps, or
+about 620 ps less the latch's setup, so the enable is far from critical. It is timed as a clock-gating check in both
+modes at SS and FF, by the flow and by sign-off. In shift mode
+``scan_en`` holds the test enable high, and OpenSTA then passes no edge
+through an ``ICG`` cell. The flow leaves ``scan_en`` free and so times the
+files' pins through the gates in shift as well. Sign-off times the
+gated pins in both modes. During ``rst_n`` the enables are low from
+the first edge in reset, so the files see no edges until the first read or
+update after it.
 
 We measured the arrival at every register clock pin on route_09's routed
 database with the flow's extraction, one corner per session, taking each
