@@ -5,7 +5,10 @@ The plan was reviewed before design work from the requirements and the plan
 alone, in three passes: ordinary operation, limits and mode changes, and the
 budgets. A second review of the plan added four cases (C1 to C4), and a
 third review, of the rebalanced pipeline, added six (D1 to D6). A review of
-the routed block of route_06 added five more (E1 to E5). Each row
+the routed block of route_06 added five more (E1 to E5). Review of the
+gated register-file clocks of release 1.2, from the requirements and the
+specification's Histograms, Power and Clocking sections alone, added six
+(G1 to G6). Each row
 gives the failing case, its severity, the fix and the test or run in this
 repository that covers it. Bench runs are named by their plusargs in
 ``design.json``.
@@ -270,3 +273,64 @@ repository that covers it. Bench runs are named by their plusargs in
        object handles; it now takes them by name. Every stage's database
        repeats byte for byte.
      - Stage databases of route_11 and route_12 compared.
+   * - G1
+     - The testbench's workload leaves the histograms off, so with gated
+       register files sign-off's power figure (about 47 mW expected) leaves
+       out the files' clock power and the histogram logic of a block whose
+       histograms count, about 30% of the block.
+     - serious
+     - Sign-off's power is also run with the bench's histogram run as the
+       workload (``-D power_run=test=histogram``, every histogram counting
+       with swaps and read-out), and the specification and integration
+       notes give both figures. The workload run stays the locked one.
+     - Sign-off power with both workloads on the release 1.2 database
+       (runs/route_13.rst).
+   * - G2
+     - A fill bank draws its full power for a whole window (0.1 to 6.8 ms),
+       a steady load to the grid, but static drop taken with the workload's
+       activity counts every file at its 2 mW estimate alone.
+     - serious
+     - The chip's drop budget keeps the figure with every file clocked on
+       every edge, which is release 1.1's measured drop (1.81% VDD, 1.33%
+       VSS). Sign-off's drop with each workload is given beside it.
+     - Sign-off ir on route_12 and on the release 1.2 database with both
+       workloads.
+   * - G3
+     - The outcome of an APB read whose macro access falls just before a
+       swap was not specified, nor whether it can meet an update on the
+       file's one read port.
+     - serious
+     - Specified: a read issued before the window's last sample reads the
+       bank frozen until then, complete, and its macro read falls before
+       the first update of the new window reaches that file. A read issued
+       from the last sample on waits for the drain and reads the newly
+       frozen bank.
+     - Unit bench ``tb_hist_gating``, reads at offsets around each kind's
+       swap with back-to-back hits on the read bin.
+   * - G4
+     - A histogram read dropped by ``rst_n`` would leave the APB transfer
+       without an acknowledge.
+     - none
+     - Not a fault of the change. The APB side has ``rst_n``'s own
+       synchroniser and ends any access during or across a core reset with
+       ``apb_pslverr`` (R2).
+     - Bench ``core_reset``.
+   * - G5
+     - The first edge in reset still reaches a file that had an update in
+       flight, and writes it, against the text "closed from the first edge
+       in reset".
+     - minor
+     - Text corrected: edges up to and including the first edge in reset
+       may reach a file. The valid vectors' reset wins over a write's
+       valid bit in the same cycle, so every entry reads zero after reset.
+     - Unit bench ``tb_hist_gating``, reset in mid-window with back-to-back
+       hits.
+   * - G6
+     - The Clocking section said OpenSTA passes no edge through a gate
+       whose test enable is held at 1 and also that the gated pins are
+       timed in shift.
+     - minor
+     - Text states what each timer does. The flow leaves ``scan_en`` free
+       and times the gated pins. Sign-off holds it at 1 in shift and fails
+       on any unclocked or unconstrained endpoint.
+     - Sign-off clocks, constrained and slack in shift (runs/route_13.rst).

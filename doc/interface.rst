@@ -324,6 +324,10 @@ Where requests meet
    * - An APB read arrives as the bank swaps
      - It is held until the updates in flight have drained, then reads the
        newly frozen bank.
+   * - An APB read reaches the histogram just before the window's last
+       sample
+     - It reads the bank frozen until then, complete, ahead of the first
+       update of the new window into that bank.
    * - A configuration write during traffic
      - ``THRESH_*``, ``TIGHTEN``, ``RELAX`` and ``LIMIT_SQ`` take effect in
        the threshold update of the cycle after the write; ``HIST_CTRL`` at
@@ -409,6 +413,7 @@ pins are on ``gated_clk``, and its read and write enables are ``ren`` and
 ``wen`` there. With ``scan_en`` low, a rising edge reaches a file exactly
 when its ``ren`` or ``wen`` is high at that edge, and the file's contents
 and read data are as they would be with an ungated clock. With ``scan_en``
-high every edge reaches every file and ``ren`` and ``wen`` are low. After
-the first edge of ``rst_n`` no edge reaches any file until a read or an
-update is made after reset.
+high every edge reaches every file and ``ren`` and ``wen`` are low. From
+the second edge of ``rst_n`` on, no edge reaches any file until a read or
+an update is made after reset. The first edge in reset may still write a
+file, but every entry reads zero after reset.

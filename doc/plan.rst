@@ -312,17 +312,22 @@ The cases that decide when a gate opens are listed below.
        to its own bank and is forwarded only within that bank.
    * - APB read of the frozen bank
      - The read raises ``port_ren`` of that bank one edge ahead of the macro
-       read, so the gate passes exactly that edge. A read that arrives with
-       the swap is held until the drain has ended, as above, and then opens
-       the gate the same way.
+       read, so the gate passes exactly that edge. A read issued before the
+       window's last sample reads the bank frozen until then, complete, and
+       its macro read falls at least two edges before the first update of
+       the new window reads that file. A read issued from the last sample
+       on is held until the drain has ended, as above, and then reads the
+       newly frozen bank.
    * - Histograms disabled (``HIST_CTRL.ENABLE`` clear)
      - No update is made, so a file sees edges only for APB reads.
    * - ``rst_n``
      - ``port_ren`` and ``port_wen`` reset synchronously, so every gate is
-       closed from the first edge in reset, an update in flight is dropped
-       and no file is written. The first read or update after reset opens
-       its gate one edge ahead, as in normal operation, which includes an
-       APB read in the first cycle after reset.
+       closed after the first edge in reset. That edge can still reach a
+       file with a write-back in flight and write it, but the valid vectors'
+       reset wins over the write's valid bit, so every entry reads zero.
+       The first read or update after reset opens its gate one edge ahead,
+       as in normal operation, which includes an APB read in the first
+       cycle after reset.
    * - ``apb_presetn`` alone
      - No change, since the gates sit in the core domain.
    * - Scan shift (``scan_en`` high)
@@ -750,10 +755,21 @@ The testbench's workload leaves ``HIST_CTRL.ENABLE`` at its reset value,
 so no histogram counts in it and every file sees only the 2 mW estimate.
 Sign-off's figure with that workload should therefore fall by about
 54 mW to about 47 mW, with the eight gates adding a few tens of
-microwatts. With the histograms counting, the files take about 20 mW more,
-about 68 mW for the block, which is the figure that the chip should plan
-for. The power that sign-off reports for the rest of the block is broken
-down by unit and kind in the run records (``make power-breakdown``).
+microwatts. That figure leaves out the files' clock power and the
+histogram logic of a block whose histograms count. Sign-off's power is
+therefore also run with the bench's histogram run as the workload
+(``-D power_run=test=histogram``), in which every histogram counts, banks
+swap and frozen banks are read out. From the files alone it should read
+about 20 mW more. The chip plans with that second figure. The power that
+sign-off reports is broken down by unit and kind in the run records
+(``make power-breakdown``).
+
+A fill bank draws its full power for a whole window, 0.1 to 6.8 ms, which
+is a steady load to the grid. Static drop taken from either workload's
+average understates the drop under the two fill banks of each kind, so the
+chip's drop budget keeps the figure with every file clocked on every
+edge. That is release 1.1's measured drop (route_12), and the drop of each
+workload is given beside it in the integration notes.
 
 Power grid
 ----------
@@ -873,9 +889,10 @@ the gate's delay). At SS that leaves about 814 - 25 - 65 - 71 - 30 ps, or
 about 620 ps less the latch's setup, so the enable is far from critical. It is timed as a clock-gating check in both
 modes at SS and FF, by the flow and by sign-off. In shift mode
 ``scan_en`` holds the test enable high, and OpenSTA then passes no edge
-through an ``ICG`` cell. The flow leaves ``scan_en`` free and so times the
-files' pins through the gates in shift as well. Sign-off times the
-gated pins in both modes. During ``rst_n`` the enables are low from
+through an ``ICG`` cell. The flow leaves ``scan_en`` free, so it times the
+files' pins and the enables through the gates in either state. Sign-off
+holds ``scan_en`` at 1 in shift and fails on any unclocked or unconstrained
+endpoint, and its shift-mode result stands for the gated pins there. During ``rst_n`` the enables are low from
 the first edge in reset, so the files see no edges until the first read or
 update after it.
 
