@@ -13,7 +13,7 @@ STA := sta -no_init -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place timing check ci-place test-floorplan-bad clean FORCE
-.PHONY: cts global_route detail_route eco final views signoff hold-buffers
+.PHONY: cts global_route detail_route eco final views signoff hold-buffers macro-clocks
 
 all: timing check
 
@@ -241,6 +241,18 @@ hold-buffers: $(BUILD)/final/final.odb
 	  $(OPENROAD) scripts/hold_buffers.tcl > $(REPORTS)/hold_buffers.log 2>&1 \
 	  || { tail -20 $(REPORTS)/hold_buffers.log; exit 1; }
 	@sed -n '/^Hold buffers in/,$$p' $(REPORTS)/hold_buffers.log | tee $(REPORTS)/hold_buffers.rpt
+
+# Register files' clock arrivals and their gates' enable slack, one corner and mode a session
+macro-clocks: $(BUILD)/final/final.odb
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/macro_clocks.rpt
+	@for corner in ss ff; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode DB=$< SPEF=$(BUILD)/final/final.spef THREADS=$(THREADS) \
+	    $(OPENROAD) scripts/macro_clocks.tcl > $(REPORTS)/macro_clocks_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(REPORTS)/macro_clocks_$${corner}_$$mode.log; exit 1; }; \
+	  sed -n '/^Register-file clocks/,$$p' $(REPORTS)/macro_clocks_$${corner}_$$mode.log >> $(REPORTS)/macro_clocks.rpt; \
+	done; done
+	@cat $(REPORTS)/macro_clocks.rpt
 
 check: $(BUILD)/scan_stitch/scan_stitch.odb
 	@mkdir -p $(BUILD)/check

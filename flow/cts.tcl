@@ -8,17 +8,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_b
 set_dont_use $flow_dont_use_cells
 
 # REGISTER FILE CLOCKS
-# The tree builder would put the register files on a macro tree of their own,
-# clocked well ahead of the flops. Their clock pins come off until the
-# register tree stands and are then hung on its nearest leaf.
-set macro_pins {}
+# Each register file takes its clock from a gate of its own that drives
+# both of its clock pins. The tree builder would put those gates on a tree
+# of their own, clocked well ahead of the flops, so their clock inputs come
+# off until the register tree stands and are then hung on it.
+set gate_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach pin $macro_clock_pins {
-    set iterm [$inst findITerm $pin]
-    dict set macro_pins $iterm [[$iterm getNet] getName]
-    $iterm disconnect
+  set gate_nets [lsort -unique [lmap pin $macro_clock_pins {[[$inst findITerm $pin] getNet] getName}]]
+  if {[llength $gate_nets] != 1} {
+    error "[$inst getName]: clock pins on [llength $gate_nets] nets"
   }
+  set gate ""
+  foreach iterm [[$block findNet [lindex $gate_nets 0]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: clock pins not driven by a clock gate"
+  }
+  [$block findNet [lindex $gate_nets 0]] setSigType CLOCK
+  set clock_iterm [$gate findITerm CLK]
+  dict set gate_clocks [$inst getName] [list [$gate getName] [[$clock_iterm getNet] getName]]
+  $clock_iterm disconnect
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
 }
 
 # TREE
@@ -67,19 +81,16 @@ proc driver_xy {net} {
   return {0 0}
 }
 
-# Each register file gets a leaf buffer of its own, two levels above the
-# nearest register leaf, so its clock pins arrive about 20 ps ahead of the
-# flops that launch into it. Every input of a register file needs 50 ps of
-# hold, and clocked level with the flops its address and data bits took one
-# to four hold buffers each.
+# Each register file's gate hangs two levels above the nearest register
+# leaf, so its clock pins arrive about 20 ps ahead of the flops that launch
+# into it. Every input of a register file needs 50 ps of hold, and clocked
+# level with the flops its address and data bits took one to four hold
+# buffers each.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
-# Taken in name order, because the order of the object handles changes from
-# run to run and would change the buffers' creation order with it
-set macro_names [lsort -unique [lmap iterm [dict keys $macro_pins] {[$iterm getInst] getName}]]
-set macro_insts [lmap name $macro_names {$block findInst $name}]
-foreach inst $macro_insts {
-  set root_name [dict get $macro_pins [$inst findITerm [lindex $macro_clock_pins 0]]]
+foreach macro_name [lsort [dict keys $gate_clocks]] {
+  set inst [$block findInst $macro_name]
+  lassign [dict get $gate_clocks $macro_name] gate_name root_name
+  set gate [$block findInst $gate_name]
   set leaves {}
   foreach row [tree_levels [$block findNet $root_name]] {
     foreach entry $row {
@@ -100,7 +111,7 @@ foreach inst $macro_insts {
     }
   }
   if {$best eq ""} {
-    error "no register leaf of $root_name near [$inst getName]"
+    error "no register leaf of $root_name near $macro_name"
   }
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -112,26 +123,19 @@ foreach inst $macro_insts {
       set feed [[[$iterm getInst] findITerm A] getNet]
     }
   }
+  [$gate findITerm CLK] connect $feed
 
-  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin $macro_clock_pins {
-    [$inst findITerm $pin] connect $net
-  }
   # Beside the clock pins, in the channel they face; legalisation finds the site
   set box [$inst getBBox]
   set step [expr {round(3.0 * $dbu)}]
+  set gate_width [[$gate getMaster] getWidth]
   if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
-    $buffer setLocation [expr {$x + $step}] $y
+    $gate setLocation [expr {$x + $step}] $y
   } else {
-    $buffer setLocation [expr {$x - $step - [$leaf_master getWidth]}] $y
+    $gate setLocation [expr {$x - $step - $gate_width}] $y
   }
-  $buffer setPlacementStatus PLACED
-  puts [format "%s on %s, fed by %s" [$inst getName] [$buffer getName] [$feed getName]]
+  $gate setPlacementStatus PLACED
+  puts [format "%s on %s, fed by %s" $macro_name $gate_name [$feed getName]]
 }
 
 # TRUNK

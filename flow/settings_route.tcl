@@ -22,8 +22,9 @@ set clock_bottom_layer M4
 set clock_trunk_levels 1
 set trunk_step 45
 set macro_clock_pins {rclk wclk}
-# Each register file clock pin takes 25 fF, so their leaf buffer is a strong one
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# Each register file's gate drives its two 25 fF clock pins directly. The
+# strongest LVT gate is within 7 ps of a BUFx16f there.
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 
 # TIMING REPAIR
 # The margins are derived in the plan, from the flow's measured correlation

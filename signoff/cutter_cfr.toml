@@ -4,6 +4,7 @@ design = "design.json"
 # The flow's build folder; make signoff passes its own with -D build=...
 [vars]
 build = "build/flow"
+power_run = "test=workload"
 
 [files]
 synth = "$build/synth/synth.v"
@@ -82,3 +83,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+# The testbench's workload leaves the histograms off. The histogram run
+# (-D power_run=test=histogram) gives the block with every histogram
+# counting, for the chip's power and drop budgets.
+[power]
+workload = "$power_run"
+
+# Register files clocked only on their reads and writes; the estimate is
+# derived in the specification under Power.
+[[goal]]
+figure = "power_mw"
+max = 70.0
