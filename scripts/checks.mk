@@ -104,3 +104,18 @@ check-fanout-bad:
 	@grep -v -F -f tests/cases/checks_fanout/removed_entry.txt scripts/fanout_function.txt > $(CHECKS_OUT)/fanout_bad/function.txt; \
 	  ! cmp -s scripts/fanout_function.txt $(CHECKS_OUT)/fanout_bad/function.txt || { echo "FAIL fanout seed table not listed: no entry removed"; exit 1; }
 	$(call expect_refusal,OUT=$(CHECKS_OUT)/fanout_bad FANOUT_FUNCTION=$(CHECKS_OUT)/fanout_bad/function.txt scripts/check_fanout.sh,fanout seed table not listed,$(CHECKS_OUT)/fanout_bad/check.log,^FAIL fanout: u_clipper.u_rsqrt.clp_s3_seed_index.[0-9]+. pays to clone)
+
+# POWER BY UNIT AND KIND
+POWER_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_OUT ?= build/reports/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	@python3 scripts/power_breakdown.py --tsv $(POWER_TSV) --odb $(POWER_ODB) --out $(POWER_OUT) \
+	  $(if $(POWER_REPORT),--report $(POWER_REPORT)) $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY)) \
+	  --openroad "openroad -no_init -no_splash -exit -threads $(THREADS)" > $(POWER_OUT)/power_breakdown.log 2>&1; \
+	  status=$$?; cat $(POWER_OUT)/power_breakdown.log; exit $$status
