@@ -335,6 +335,20 @@ The cases that decide when a gate opens are listed below.
        every edge reaches every file. ``ren`` and ``wen`` are held low by
        ``scan_en``, and no file is read or written.
 
+Each bank's valid vector (one flop per entry) changes only when it is
+reset, cleared at a swap or written by an update, and is clocked through a
+gate of its own on those edges. The gate's enable is the OR of the core
+reset, the bank's ``port_wen`` and ``clear_soon``, a flop of the window
+logic that is high in every cycle that can carry the window's last sample.
+``clear_soon`` is set when the window's count is within one of its last
+sample, so it leads the clear by at least one cycle and opens both banks'
+vector gates for the few cycles around the swap. Taking the clear from the
+window's 23-bit compare directly put that compare in front of the gate,
+whose clock comes about 100 ps ahead of the flops, and the enable missed
+by 161 ps before repair. A write's valid bit is decoded by one compare per
+entry, because an indexed write of the vector became a shifter in
+synthesis and cost about 700 cells.
+
 Valid samples
 -------------
 
@@ -872,7 +886,15 @@ builder would put those gates on a tree of their own, clocked well ahead of
 the flops. The gates' clock inputs are therefore disconnected while the
 tree is built. Each gate is then fed from the net two levels above the
 nearest register leaf and placed 3 um from its file's clock pins in the
-channel. The RTL's ``ICGx1`` is swapped there for an LVT ``ICGx8DC``, whose
+channel. That feed's driver can stand 50 um or more from the macro row, and
+the wire puts the file's clock anywhere from level with the flops to 25 ps
+ahead of them. Each gate in turn is therefore tried on a ``BUFx16f`` of its
+own beside the driver of the net one level higher, which arrives about
+30 ps earlier. The move is measured with the other gates in place and kept
+when it brings the eight files nearer to 20 ps ahead of the flops' mean
+arrival, summed over the files. Connected to the higher net directly, the
+gates' long wires loaded it and delayed the flops below it as well, so no
+such move helped. The RTL's ``ICGx1`` is swapped there for an LVT ``ICGx8DC``, whose
 delay into 50 fF is within 7 ps of the ``BUFx16f`` leaf buffer that
 release 1.1 used in its place. The files thus clock about 20 ps ahead of
 the flops that launch into them. Every input of a file needs 50 ps of

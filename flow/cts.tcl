@@ -87,6 +87,7 @@ proc driver_xy {net} {
 # level with the flops its address and data bits took one to four hold
 # buffers each.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_feeds {}
 foreach macro_name [lsort [dict keys $gate_clocks]] {
   set inst [$block findInst $macro_name]
   lassign [dict get $gate_clocks $macro_name] gate_name root_name
@@ -124,6 +125,13 @@ foreach macro_name [lsort [dict keys $gate_clocks]] {
     }
   }
   [$gate findITerm CLK] connect $feed
+  set higher $feed
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set higher [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  dict set gate_feeds $gate_name [list $feed $higher]
 
   # Beside the clock pins, in the channel they face; legalisation finds the site
   set box [$inst getBBox]
@@ -204,6 +212,86 @@ set_propagated_clock [all_clocks]
 # one-cycle bound on the resets, which no repair can meet.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# REGISTER FILE CLOCK LEVEL
+# The wire from the feed to a gate beside its file varies with the tree, so
+# a gate may instead take the net one level above its feed. A long wire of
+# the gate's own there would load that net and delay everything below it,
+# so the gate gets a buffer of its own beside that net's driver. Each move
+# is measured with the others in place and kept only if it brings the
+# eight files nearer to macro_clock_lead ahead of the flops' mean arrival.
+proc flop_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Distance of the files' clock pins from their target, summed over the files
+proc file_clock_error {} {
+  global gate_feeds macro_clock_lead
+  set target [expr {[flop_mean_arrival] - $macro_clock_lead}]
+  set error 0.0
+  foreach gate_name [dict keys $gate_feeds] {
+    set arrival [get_property [get_pins $gate_name/GCLK] arrival_max_rise]
+    set error [expr {$error + abs($arrival - $target)}]
+  }
+  return $error
+}
+
+proc move_gate_up {gate_name} {
+  global block gate_feeds macro_clock_buffer
+  set higher [lindex [dict get $gate_feeds $gate_name] 1]
+  foreach iterm [$higher getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  regsub -all {[^A-Za-z0-9_]+} $gate_name _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkfeed_$name]
+  set net [odb::dbNet_create $block clkfeed_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $higher
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set iterm [[$block findInst $gate_name] findITerm CLK]
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+}
+
+proc restore_gate {gate_name} {
+  global block gate_feeds
+  regsub -all {[^A-Za-z0-9_]+} $gate_name _ name
+  set iterm [[$block findInst $gate_name] findITerm CLK]
+  $iterm disconnect
+  $iterm connect [lindex [dict get $gate_feeds $gate_name] 0]
+  odb::dbInst_destroy [$block findInst clkfeed_$name]
+  odb::dbNet_destroy [$block findNet clkfeed_$name]
+  estimate_parasitics -placement
+}
+
+set error [file_clock_error]
+puts [format "Register files' clock error with every gate on its feed: %.1f ps" $error]
+foreach gate_name [lsort [dict keys $gate_feeds]] {
+  move_gate_up $gate_name
+  set trial [file_clock_error]
+  if {$trial < $error} {
+    set error $trial
+    puts [format "%s takes a buffer one level up: %.1f ps" $gate_name $error]
+  } else {
+    restore_gate $gate_name
+  }
+}
+
 puts "After the tree, before repair:"
 report_corners
 report_clock_skew

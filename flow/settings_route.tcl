@@ -25,6 +25,9 @@ set macro_clock_pins {rclk wclk}
 # Each register file's gate drives its two 25 fF clock pins directly. The
 # strongest LVT gate is within 7 ps of a BUFx16f there.
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
+# Register files' clock pins lead the flops' mean arrival by this much (ps)
+set macro_clock_lead 20
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # TIMING REPAIR
 # The margins are derived in the plan, from the flow's measured correlation

@@ -82,5 +82,20 @@ foreach name [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlo
   puts [format "%-48s %-22s %8s %8s %8s %9s %9s" [string map {\\ {}} $name] $master [ps $driver_in] [ps $pins] \
     [ps [expr {$flop_mean - $pins}]] [ps $setup] [ps $hold]]
 }
+
+# EVERY CLOCK GATE
+puts [format "%-56s %8s %9s %9s" gate clock_in enable_su enable_ho]
+foreach name [lsort [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]] {
+  set setup [get_property [get_pins $name/ENA] slack_max]
+  set hold [get_property [get_pins $name/ENA] slack_min]
+  if {$worst_setup eq "" || $setup < $worst_setup} {
+    set worst_setup $setup
+  }
+  if {$worst_hold eq "" || $hold < $worst_hold} {
+    set worst_hold $hold
+  }
+  puts [format "%-56s %8s %9s %9s" [string map {\\ {}} $name] \
+    [ps [get_property [get_pins $name/CLK] arrival_max_rise]] [ps $setup] [ps $hold]]
+}
 puts [format "Worst gate enable slack, %s, %s: setup %s ps, hold %s ps" \
   [string toupper $::env(CORNER)] $mode [ps $worst_setup] [ps $worst_hold]]

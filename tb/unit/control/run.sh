@@ -9,7 +9,7 @@ cd "$ROOT"
 
 MODELS="tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v"
 WRAPPERS="rtl/cfr_clock_gate.sv rtl/cfr_sync.sv rtl/cfr_reset_sync.sv"
-HIST="rtl/cfr_hist_ram.sv rtl/cfr_hist.sv rtl/cfr_hist_window.sv rtl/cfr_histograms.sv"
+HIST="rtl/cfr_clock_gate.sv rtl/cfr_hist_ram.sv rtl/cfr_hist.sv rtl/cfr_hist_window.sv rtl/cfr_histograms.sv"
 APB="rtl/cfr_apb_bridge.sv rtl/cfr_regs.sv"
 
 declare -A SOURCES=(
