@@ -8,7 +8,8 @@ third review, of the rebalanced pipeline, added six (D1 to D6). A review of
 the routed block of route_06 added five more (E1 to E5). Review of the
 gated register-file clocks of release 1.2, from the requirements and the
 specification's Histograms, Power and Clocking sections alone, added six
-(G1 to G6). Each row
+(G1 to G6), and a review of the gated valid vectors and the choice of the
+files' clock feeds added seven (G7 to G13). Each row
 gives the failing case, its severity, the fix and the test or run in this
 repository that covers it. Bench runs are named by their plusargs in
 ``design.json``.
@@ -334,3 +335,60 @@ repository that covers it. Bench runs are named by their plusargs in
        and times the gated pins. Sign-off holds it at 1 in shift and fails
        on any unclocked or unconstrained endpoint.
      - Sign-off clocks, constrained and slack in shift (runs/route_13.rst).
+   * - G7
+     - The specification did not say when ``clear_soon`` is set. Read as
+       set from a count one short of the last sample, it rises a cycle after
+       the clear, the gate blocks the clear and the next window adds onto
+       data two windows old.
+     - none
+     - Not a fault of the RTL, which loads ``clear_soon`` from a count of
+       at least ``2^W - 2`` and holds it high in the clear's cycle. The
+       specification now gives the rule and the cycle, for both paths.
+     - Unit bench ``tb_hist_gating`` (every bank of both kinds and paths
+       exact over two to four windows); bench ``histogram``.
+   * - G8
+     - An APB read whose macro read falls on the clear's edge could read
+       its valid bit after the clear and return zero for a complete bank.
+     - none
+     - Not a fault of the RTL: the valid bit is looked up while the read's
+       ``port_ren`` is high and registered on the macro-read edge, before
+       the clear takes effect. Now stated.
+     - Unit bench ``read_after_swap``, reads raised two and one cycles
+       before the last sample.
+   * - G9
+     - The text gave the valid-vector gates no test enable, which would
+       stop every chain through the vectors in shift.
+     - none
+     - The gates take ``scan_en`` on their test enable, as every gate does.
+       Now stated.
+     - Scan shift check through every chain (``make check-scan``).
+   * - G10
+     - The clock tree description still counted four gates and gave the
+       vector gates no subtree or arrival figures.
+     - minor
+     - The description and the arrival figures are taken from the release
+       1.2 run.
+     - runs/route_13.rst.
+   * - G11
+     - The files' lead is judged against the block's mean arrival, summed
+       over the files, so one file can stay level with its own launching
+       flops while another leads by 30 ps, and the lead was shown at SS
+       alone.
+     - minor
+     - Kept as a target on the mean, because the setup and hold of every
+       path into and out of each file are signed off at SS and FF whatever
+       the lead. The run record gives each file's lead at SS and FF.
+     - ``make macro-clocks``; sign-off timing at SS and FF.
+   * - G12
+     - The arrival table was measured on route_09 and not since.
+     - minor
+     - The run record of release 1.2 gives sign-off's mean arrivals and
+       port figures; the per-pin table was not measured again.
+     - Sign-off port budgets and skew (runs/route_13.rst).
+   * - G13
+     - The text did not say which registers decode a valid bit's write; if
+       they acted an edge before ``port_wen``, the gate would block it.
+     - none
+     - The decode uses ``port_wen`` and ``hist_s3_bin``, the registers of
+       the macro's own write. Now stated.
+     - Unit bench ``tb_hist_gating``.

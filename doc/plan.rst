@@ -337,17 +337,31 @@ The cases that decide when a gate opens are listed below.
 
 Each bank's valid vector (one flop per entry) changes only when it is
 reset, cleared at a swap or written by an update, and is clocked through a
-gate of its own on those edges. The gate's enable is the OR of the core
-reset, the bank's ``port_wen`` and ``clear_soon``, a flop of the window
-logic that is high in every cycle that can carry the window's last sample.
-``clear_soon`` is set when the window's count is within one of its last
-sample, so it leads the clear by at least one cycle and opens both banks'
-vector gates for the few cycles around the swap. Taking the clear from the
+gate of its own on those edges, with ``scan_en`` as its test enable like
+every other gate. Its enable is the OR of the core reset, the bank's
+``port_wen`` and ``clear_soon``. A write's valid bit is decoded from
+``port_wen`` and the write-back bin (``hist_s3_bin``), the same registers
+that drive the macro's write, so the gate is open on that edge.
+
+``clear_soon`` is a flop of the window logic, loaded on every edge with
+``window_open`` and a window count of at least ``2^W - 2`` (the count of
+samples already counted, against the ``W`` latched at the window's first
+sample). Let cycle T carry the window's last path 0 sample. The count is
+``2^W - 1`` in T and at least ``2^W - 2`` in T - 1, so ``clear_soon`` is
+high in T, the one cycle whose closing edge clears the new fill bank. The
+clear is the same for both paths' histograms, since each clears the bank
+that is not filling, and path 1's last sample, in T + 1, goes to the old
+bank. ``clear_soon`` opens both banks' vector gates for the two or three
+cycles around the swap, which costs nothing. Taking the clear from the
 window's 23-bit compare directly put that compare in front of the gate,
 whose clock comes about 100 ps ahead of the flops, and the enable missed
-by 161 ps before repair. A write's valid bit is decoded by one compare per
-entry, because an indexed write of the vector became a shifter in
-synthesis and cost about 700 cells.
+by 161 ps before repair. The valid bit of an APB read is looked up in the
+cycle in which its ``port_ren`` is high and registered on the edge of the
+macro read. A read issued before the last sample therefore sees the bits
+before the clear, on that same edge at the latest.
+
+The write's valid bit is decoded by one compare per entry, because an
+indexed write of the vector became a shifter in synthesis.
 
 Valid samples
 -------------
