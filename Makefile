@@ -293,7 +293,7 @@ clean:
 # early check of the stitched database.
 SIGNOFF_CI := build/ci
 
-ci: ci-model ci-function ci-place ci-early
+ci: ci-model ci-function ci-units ci-place ci-early
 
 ci-model:
 	python3 model/test_model.py
@@ -301,7 +301,9 @@ ci-model:
 ci-function:
 	signoff run signoff/cutter_cfr.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_CI)/function
 
+ci-units: check-hist-gating
+
 ci-early: $(BUILD)/scan_stitch/scan_stitch.odb
 	signoff run signoff/cutter_cfr.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/early
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-units ci-early

@@ -87,10 +87,56 @@ Survivors of the draws before the rebalancing (``u_clipper.u_gain_csa``
 level 5, bit 1, and ``u_hb2.line_valid``) belong to logic that no longer
 exists in that form.
 
+A mutant that leaves a register-file or valid-vector clock gate enabled on
+every edge changes only power, so no run of the top-level bench can see it.
+Sign-off replaces such a mutant when its proof shows that no output
+changes, and otherwise it stands as a survivor of this class. The unit
+bench of the gated clocks below catches it.
+
 Unit benches
 ------------
 
 ``tb/unit/`` holds the unit benches of the clipper, the filters and the
 threshold loop, and the histograms, registers and APB bridge, each with a
 run script. They compare against the specification's formulas cycle by
-cycle and were used while the units were written. They are not part of CI.
+cycle and were used while the units were written. They are not part of CI,
+except the bench of the gated register-file clocks.
+
+``tb/unit/histograms/tb_hist_gating.sv`` was written from the interface's
+Histogram unit section and the specification's Histograms section, by an
+engineer who did not write the RTL. It keeps its own model of every bin of
+every bank, reads the frozen banks through the unit's read port and checks
+each word. On every ``clk`` edge it checks each file's ``gated_clk``
+against its ``ren`` and ``wen``: an edge reaches a file exactly when
+either is high, never from the second edge of a core reset on, and on
+every edge during scan shift. ``make check-hist-gating`` runs its five
+tests under Verilator and Icarus, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it shows
+   * - ``swap_in_flight``
+     - 16 samples on each side of every window end in one bin, both kinds
+       and paths, both banks exact
+   * - ``read_after_swap``
+     - reads raised two and one cycles before the last sample, at it, up
+       to three cycles after it, in the swap pulse and the cycle after;
+       data exact and acknowledge within 5 to 9 cycles
+   * - ``read_after_reset``
+     - a read in the first cycle after a mid-window reset, reading zero,
+       then all 768 words zero; a read during reset dropped
+   * - ``reset_mid_window``
+     - ``rst_n`` with back-to-back samples and a read in flight, every word
+       zero after it, windows restarting from the first sample
+   * - ``scan_shift``
+     - ``scan_en`` high for 48 cycles, every file clocked and idle, every
+       bank unchanged after it
+
+``make check-hist-gating-bad`` builds the unit with a gate enabled one
+cycle late and with a gate enabled on every edge, and passes only when
+every test refuses both for the gating rule. The first is refused at cycle
+8 (a file that sees ``ren`` on a blocked edge), the second at the second
+reset edge. With the gate check taken out, the second passes every content
+check, which is why only this bench can see it.

@@ -2,7 +2,7 @@
 # Each check-NAME runs one script, and each check-NAME-bad passes only when
 # that script refuses its bad input for the expected reason.
 CHECKS_OUT := build/checks
-CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views liberty-flat fanout
+CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views liberty-flat fanout hist-gating
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
 
@@ -104,6 +104,15 @@ check-fanout-bad:
 	@grep -v -F -f tests/cases/checks_fanout/removed_entry.txt scripts/fanout_function.txt > $(CHECKS_OUT)/fanout_bad/function.txt; \
 	  ! cmp -s scripts/fanout_function.txt $(CHECKS_OUT)/fanout_bad/function.txt || { echo "FAIL fanout seed table not listed: no entry removed"; exit 1; }
 	$(call expect_refusal,OUT=$(CHECKS_OUT)/fanout_bad FANOUT_FUNCTION=$(CHECKS_OUT)/fanout_bad/function.txt scripts/check_fanout.sh,fanout seed table not listed,$(CHECKS_OUT)/fanout_bad/check.log,^FAIL fanout: u_clipper.u_rsqrt.clp_s3_seed_index.[0-9]+. pays to clone)
+
+# GATED REGISTER-FILE CLOCKS
+# The histogram unit bench, and its refusal of a gate enabled one cycle late
+# or always; run.sh checks each refusal's reason itself
+check-hist-gating:
+	@BUILD=$(CURDIR)/$(CHECKS_OUT)/hist_gating tb/unit/histograms/run.sh
+
+check-hist-gating-bad:
+	@BUILD=$(CURDIR)/$(CHECKS_OUT)/hist_gating_bad tb/unit/histograms/run.sh --bad
 
 # POWER BY UNIT AND KIND
 POWER_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
