@@ -255,7 +255,9 @@ proc move_gate_up {gate_name} {
     }
   }
   regsub -all {[^A-Za-z0-9_]+} $gate_name _ name
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkfeed_$name]
+  # A net must not share an instance's name: SPEF writes its nodes as
+  # name:N, which the reader then takes for that instance's pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkfeedbuf_$name]
   set net [odb::dbNet_create $block clkfeed_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $higher
@@ -274,7 +276,7 @@ proc restore_gate {gate_name} {
   set iterm [[$block findInst $gate_name] findITerm CLK]
   $iterm disconnect
   $iterm connect [lindex [dict get $gate_feeds $gate_name] 0]
-  odb::dbInst_destroy [$block findInst clkfeed_$name]
+  odb::dbInst_destroy [$block findInst clkfeedbuf_$name]
   odb::dbNet_destroy [$block findNet clkfeed_$name]
   estimate_parasitics -placement
 }
