@@ -191,3 +191,13 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 56,270, 52.63% at the floorplan
      - ``route_12.rst``
+   * - route_13
+     - 638c375
+     - gated register-file clocks: make signoff routed and met timing; sign-off failed in nine checks on a buffer named like its net
+     - +10.1
+     - 0
+     - +9.99
+     - 0
+     - 0
+     - 57,586, 52.92% at the floorplan
+     - ``route_13.rst``
