@@ -376,13 +376,17 @@ At the boundary the two runs differ in the following:
   pessimistic for setup and optimistic for hold. This measured 0.21 ps per
   fF at SS. At FF it measured 0.6 to 0.8 ps on the smallest pins and
   0.13 ps per fF beyond that, up to 1.7 ps on ``apb_paddr[4]`` (6.9 fF).
-- Output load. Each clock-to-output table was moved by one figure per edge
-  taken at 5 fF (10 fF on ``dac_*``), so at the 1.6 fF of this top it is
-  off by 5% of the table's change between the two loads. The tables put
-  this at 1.4 ps at SS and 0.6 ps at FF at most, always pessimistic, and
-  1.6 ps and 0.4 ps were measured. Both edges carry their own figure, so
-  the earliest edge of ``apb_irq`` at FF, its fall, is carried as the block
-  times it.
+- Output load. Each clock-to-output table holds the block's own figure at
+  each of its seven loads (1.44 to 92.16 fF), each edge timed apart, so at
+  the 1.6 fF of this top only the linear interpolation between 1.44 and
+  2.88 fF differs, which is pessimistic and well under 1 ps. Until
+  release 1.1 the tables were moved by one figure per edge taken at 5 fF
+  (10 fF on ``dac_*``), which held only while the output cell's slope
+  matched the model's. On route_14 it did not for ``apb_irq``, whose output
+  buffer is driven with a 103 ps slew, and that model read 2.73 ps
+  pessimistic at SS, over the check's 2.5 ps bound. Both edges carry their
+  own figures, so the earliest edge of ``apb_irq`` at FF, its fall, is
+  carried as the block times it.
 - Clock pins. The model's checks stand against its clock pin with the
   block's tree inside, as the flat run sees it. The top wire and the slew
   at the clock pin (under 1 ps) add well under 1 ps, and no cell is common
@@ -495,11 +499,9 @@ For the chip this means:
 
 - Setup and hold with the models follow the slew at each block input. The
   tables end at 320 ps, and beyond that they are extrapolated.
-- The clock-to-output carries the block's OCV exactly at 5 fF (10 fF on
-  ``dac_*``). Below that load it is slightly pessimistic, as above. Above
-  it the model is optimistic by 5% of the table's change beyond the
-  reference load, about 2 ps on ``dac_*`` at SS at 23 fF, which the chip
-  must add as margin or time flat.
+- The clock-to-output carries the block's derated timing exactly at each
+  of the tables' seven loads, 1.44 to 92.16 fF, and is interpolated
+  between them.
 - The model instance must take no derate at the chip on either side. If
   the chip's 5% is left on it, the outputs read 12 to 28 ps pessimistic at
   SS and 5.8 to 12.9 ps at FF, and the check refuses such a run.

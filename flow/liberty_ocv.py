@@ -45,12 +45,13 @@ def main():
     block = read_table(block_path)
     model = read_table(model_path)
     inputs, slews = input_tables(block, block_path)
-    outputs = {pin for (pin, kind) in block if kind in (f"{side}_rise", f"{side}_fall")}
+    outputs = {pin for (pin, kind) in block if re.fullmatch(side + r"_(rise|fall)(@[\d.]+fF)?", kind)}
     index = ", ".join(f"{slew:g}" for slew in slews)
 
     pin = None
     timing_type = None
     table_name = None
+    loads = None
     template_written = False
     changed = {}
     lines = []
@@ -76,8 +77,12 @@ def main():
             match = re.match(r'(\s*)(\w+)\((\w+)\)(\s*{\s*)$', line)
             if match:
                 table_name = match.group(2)
+                loads = None
                 if constraint and table_name in ("rise_constraint", "fall_constraint"):
                     line = f"{match.group(1)}{table_name}({TEMPLATE}){match.group(4)}"
+            match = re.match(r'\s*index_1\("([^"]*)"\);', line)
+            if match and table_name in ("cell_rise", "cell_fall"):
+                loads = [float(value) for value in match.group(1).split(",")]
             if constraint and table_name in ("rise_constraint", "fall_constraint") and re.match(r"\s*index_\d\(", line):
                 continue
 
@@ -92,11 +97,15 @@ def main():
                     indent = re.match(r"\s*", line).group(0)
                     lines.append(f'{indent}index_1("{index}");\n')
                 elif timing_type == "rising_edge" and table_name in ("cell_rise", "cell_fall") and pin in outputs:
-                    kind = f"{side}_{edge}"
-                    if (pin, kind) not in block or (pin, kind) not in model:
-                        sys.exit(f"{nominal}: no {kind} figure for {pin}")
-                    shift = block[(pin, kind)] - model[(pin, kind)]
-                    new = [value + shift for value in values]
+                    # Each point takes the block's figure at its own load
+                    if loads is None or len(loads) != len(values):
+                        sys.exit(f"{nominal}: {pin} {table_name} has no load index for its values")
+                    new = []
+                    for load, value in zip(loads, values):
+                        kind = f"{side}_{edge}@{load:g}fF"
+                        if (pin, kind) not in block or (pin, kind) not in model:
+                            sys.exit(f"{nominal}: no {kind} figure for {pin}")
+                        new.append(value + block[(pin, kind)] - model[(pin, kind)])
                 elif timing_type not in ("rising_edge", "min_clock_tree_path", "max_clock_tree_path"):
                     sys.exit(f"{nominal}: pin {pin} has an arc of type {timing_type}")
                 if new is not None:

@@ -52,8 +52,6 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_load 5 [all_outputs]
-set_load 10 [get_ports dac_*]
 if {$role eq "block"} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -75,6 +73,12 @@ set_input_delay 0 -clock clk $core_inputs
 set_input_delay 0 -clock apb_pclk $apb_inputs
 set_output_delay 0 -clock clk $core_outputs
 set_output_delay 0 -clock apb_pclk $apb_outputs
+# The timer keeps the first load that it times a port with as a floor
+# under any smaller one set later, so loads only grow from here on. Inputs
+# are timed first, at the smallest load, since no input reaches an output
+# but through a register.
+set outputs [concat $core_outputs $apb_outputs]
+set_load 1.44 $outputs
 
 # TABLE
 # Setup and hold of each input against its clock pin, for each data edge at
@@ -92,16 +96,6 @@ proc edge_slacks {port edge} {
 }
 
 set file [open $table w]
-foreach {period ports} [list 813.8 $core_outputs 10000 $apb_outputs] {
-  foreach port $ports {
-    foreach edge {rise fall} {
-      lassign [edge_slacks $port $edge] late early
-      puts $file [format "%s late_%s %.2f" [get_full_name $port] $edge [expr {$period - $late}]]
-      puts $file [format "%s early_%s %.2f" [get_full_name $port] $edge $early]
-    }
-  }
-}
-
 set slews {10 20 40 80 160 320}
 foreach slew $slews {
   set_input_transition $slew [concat $core_inputs $apb_inputs]
@@ -113,6 +107,32 @@ foreach slew $slews {
         lassign [edge_slacks $port $edge] late early
         puts $file [format "%s setup_%s@%s %.2f" $name $edge $slew [expr {$period - $late}]]
         puts $file [format "%s hold_%s@%s %.2f" $name $edge $slew [expr {-$early}]]
+      }
+    }
+  }
+}
+
+# Clock-to-output of each output edge at every load of the model's tables,
+# so that the model holds the block's own figure at each point and not one
+# figure moved along the output cell's slope, and at the constraints' loads
+# (5 fF, 10 fF on dac_*)
+set table_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+foreach load {1.44 2.88 5 5.76 10 11.52 23.04 46.08 92.16} {
+  set_load $load $outputs
+  foreach {period ports} [list 813.8 $core_outputs 10000 $apb_outputs] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      set own_load [expr {[string match dac_* $name] ? 10 : 5}]
+      foreach edge {rise fall} {
+        lassign [edge_slacks $port $edge] late early
+        if {$load in $table_loads} {
+          puts $file [format "%s late_%s@%sfF %.2f" $name $edge $load [expr {$period - $late}]]
+          puts $file [format "%s early_%s@%sfF %.2f" $name $edge $load $early]
+        }
+        if {$load == $own_load} {
+          puts $file [format "%s late_%s %.2f" $name $edge [expr {$period - $late}]]
+          puts $file [format "%s early_%s %.2f" $name $edge $early]
+        }
       }
     }
   }

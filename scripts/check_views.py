@@ -40,13 +40,13 @@ def compare(corner, block_path, model_path):
     compared = 0
     slews = set()
     for (port, kind), value in sorted(block.items()):
-        match = re.fullmatch(r"(setup|hold|late|early)_(rise|fall)(?:@([\d.]+))?", kind)
+        match = re.fullmatch(r"(setup|hold|late|early)_(rise|fall)(?:@([\d.]+)(fF)?)?", kind)
         if match is None:
             raise SystemExit(f"FAIL views: {block_path} has a figure of unknown kind '{port} {kind}'")
-        check, _, slew = match.groups()
+        check, _, slew, load = match.groups()
         if check == other:
             continue
-        if slew:
+        if slew and not load:
             slews.add(float(slew))
         compared += 1
         if (port, kind) not in model:
