@@ -285,7 +285,7 @@ repository that covers it. Bench runs are named by their plusargs in
        with swaps and read-out), and the specification and integration
        notes give both figures. The workload run stays the locked one.
      - Sign-off power with both workloads on the release 1.2 database
-       (runs/route_13.rst).
+       (runs/route_14.rst).
    * - G2
      - A fill bank draws its full power for a whole window (0.1 to 6.8 ms),
        a steady load to the grid, but static drop taken with the workload's
@@ -334,7 +334,7 @@ repository that covers it. Bench runs are named by their plusargs in
      - Text states what each timer does. The flow leaves ``scan_en`` free
        and times the gated pins. Sign-off holds it at 1 in shift and fails
        on any unclocked or unconstrained endpoint.
-     - Sign-off clocks, constrained and slack in shift (runs/route_13.rst).
+     - Sign-off clocks, constrained and slack in shift (runs/route_14.rst).
    * - G7
      - The specification did not say when ``clear_soon`` is set. Read as
        set from a count one short of the last sample, it rises a cycle after
@@ -368,7 +368,7 @@ repository that covers it. Bench runs are named by their plusargs in
      - minor
      - The description and the arrival figures are taken from the release
        1.2 run.
-     - runs/route_13.rst.
+     - runs/route_14.rst.
    * - G11
      - The files' lead is judged against the block's mean arrival, summed
        over the files, so one file can stay level with its own launching
@@ -384,7 +384,7 @@ repository that covers it. Bench runs are named by their plusargs in
      - minor
      - The run record of release 1.2 gives sign-off's mean arrivals and
        port figures; the per-pin table was not measured again.
-     - Sign-off port budgets and skew (runs/route_13.rst).
+     - Sign-off port budgets and skew (runs/route_14.rst).
    * - G13
      - The text did not say which registers decode a valid bit's write; if
        they acted an edge before ``port_wen``, the gate would block it.

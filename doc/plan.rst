@@ -752,45 +752,108 @@ pins and the 2 mW estimate, 8.74 mW in all.
 
 With the gated clocks a file takes 6.61 mW times the share of edges that
 reach it, plus its data pins and the estimate. The table derives the
-expected power per file. All figures of the files rest on their
-typical-only model and are estimates.
+expected power per file and gives sign-off's figure with each workload in
+route_14. All figures of the files rest on their typical-only model and
+are estimates.
 
 .. list-table:: Register-file power, mW, estimates
    :header-rows: 1
 
    * - File
      - Edges that reach it
-     - Histograms counting
-     - Testbench workload
+     - Derived, histograms counting
+     - route_14, histogram run
+     - Derived, testbench workload
+     - route_14, workload
    * - Post-interpolation fill bank (one per path)
      - every edge
      - 8.74
+     - 8.75
      - 2.0
+     - 2.13
    * - Pre-clip fill bank (one per path)
      - every other edge
      - 5.4
+     - 5.47
      - 2.0
+     - 2.13
    * - Frozen bank, either kind (four)
      - APB reads only
      - 2.0
+     - 2.13
      - 2.0
+     - 2.13
    * - Eight files
      -
      - 36.3
+     - 36.9
      - 16.0
+     - 17.0
 
-The testbench's workload leaves ``HIST_CTRL.ENABLE`` at its reset value,
-so no histogram counts in it and every file sees only the 2 mW estimate.
-Sign-off's figure with that workload should therefore fall by about
-54 mW to about 47 mW, with the eight gates adding a few tens of
-microwatts. That figure leaves out the files' clock power and the
-histogram logic of a block whose histograms count. Sign-off's power is
-therefore also run with the bench's histogram run as the workload
-(``-D power_run=test=histogram``), in which every histogram counts, banks
-swap and frozen banks are read out. From the files alone it should read
-about 20 mW more. The chip plans with that second figure. The power that
-sign-off reports is broken down by unit and kind in the run records
-(``make power-breakdown``).
+The measured figures add each file's 0.13 mW of leakage, which the
+derivation counts only in a file clocked on every edge. The testbench's
+workload leaves ``HIST_CTRL.ENABLE`` at its reset value, so no histogram
+counts in it and every file sees only the 2 mW estimate and its leakage.
+That figure leaves out the files' clock power and the histogram logic of a
+block whose histograms count. Sign-off's power is therefore also run with
+the bench's histogram run as the workload (``-D power_run=test=histogram``),
+in which every histogram counts, banks swap and frozen banks are read out.
+The chip plans with that second figure.
+
+Beyond the files, ``make power-breakdown`` splits sign-off's power by unit
+and by kind. In route_12 it found 2,682 flops whose data seldom change,
+3.4 mW of clock-pin power in all, the largest group being the histograms'
+valid vectors (768 flops, 1.0 mW), which change only at a swap and on a
+write. Those vectors are now gated as well (Histograms), and the table
+shows the result. The next groups were the histogram pipeline's word
+registers (about 0.5 mW, busy whenever a histogram counts) and the
+configuration registers (315 flops, 0.4 mW), which were not gated because
+their gain is below 1% of the block.
+
+.. list-table:: Sign-off power by kind, mW (route_12 and route_14)
+   :header-rows: 1
+
+   * - Kind
+     - route_12, workload
+     - route_14, workload
+     - route_12, histogram run
+     - route_14, histogram run
+   * - Register files, Liberty
+     - 53.9
+     - 1.0
+     - 54.0
+     - 20.9
+   * - Register files, estimate
+     - 16.0
+     - 16.0
+     - 16.0
+     - 16.0
+   * - Clock tree and gates
+     - 5.2
+     - 4.7
+     - 5.2
+     - 5.4
+   * - Registers
+     - 15.5
+     - 14.5
+     - 15.8
+     - 15.2
+   * - Logic
+     - 10.6
+     - 10.6
+     - 11.4
+     - 11.4
+   * - Block
+     - 101.3
+     - 46.9
+     - 102.4
+     - 68.9
+
+Leakage (1.34 to 1.37 mW, 1.03 mW of it in the files) is counted within
+each kind. By unit, the histograms fell from 57.2 to 3.4 mW of Liberty
+power in the workload and from 58.0 to 24.4 mW in the histogram run, their
+registers from 2.6 to 1.6 mW and from 2.7 to 2.2 mW. The filters, the
+clipper and the regrowth monitor are unchanged within 0.05 mW.
 
 A fill bank draws its full power for a whole window, 0.1 to 6.8 ms, which
 is a steady load to the grid. Static drop taken from either workload's
@@ -859,12 +922,36 @@ routing, gave 1.21% and 1.37% in sign-off (route_04).
      - 4.2 to 7.3 mV
      - at most 2.7 mV
 
-route_09 reads the same worst drops, 1.81% (11.4 mV) and 1.33% (8.4 mV).
+route_09 reads the same worst drops as route_12, 1.81% (11.4 mV) and 1.33% (8.4 mV).
 VDD keeps 1.2 mV of the 12.6 mV. Its worst file is the easternmost, which
 lies east of the last VDD M7 strap (x = 157.5 um) with a keep-out band over
 its middle. The next strap on the pitch would fall outside the core, and
 this file is fed along M6 from the west. The analysis is static, with ideal
 sources on the M9 straps, and the chip's own drop comes on top.
+
+With the gated files of release 1.2 (route_14) the drop follows the
+workload, as the table below shows. The every-edge figures of route_12 stay
+the chip's bound, for the reason given under Power.
+
+.. list-table:: Static drop at SS in release 1.2 (route_14, sign-off)
+   :header-rows: 1
+
+   * - Workload
+     - Block power
+     - VDD
+     - VSS
+   * - Testbench workload, histograms off
+     - 46.9 mW
+     - 0.49% (3.1 mV) at a clock buffer
+     - 0.70% (4.4 mV) at a clock buffer
+   * - Histogram run, every histogram counting
+     - 68.9 mW
+     - 1.11% (7.0 mV), post-interpolation path 1, bank 1
+     - 0.69% (4.4 mV) at a clock buffer
+   * - Every file on every edge (route_12)
+     - 101.3 mW
+     - 1.81% (11.4 mV)
+     - 1.33% (8.4 mV)
 
 Clocking
 --------
@@ -894,6 +981,13 @@ gates has a subtree of its own, with 3 buffers for each HB1 gate
 for its 93 registers, the 89 of chain 15 and the four flops of its two
 reset synchronisers.
 
+Release 1.2 has 20 gates on ``clk``. The eight valid-vector gates each have
+a subtree of 31 or 32 buffers for 128 flops (post-interpolation) and 14 to
+16 for 64 (pre-clip), including the tree builder's delay buffers that bring
+their flops level with the rest. The eight register-file gates drive their
+files' pins directly. In route_14 the tree has 699 cells in all, gates
+included, against 528 in route_12.
+
 Each register file takes its clock from its own gate, which drives both of
 its clock pins (``rclk`` and ``wclk``, 25 fF each). Left to itself, the tree
 builder would put those gates on a tree of their own, clocked well ahead of
@@ -916,7 +1010,13 @@ hold, against about 6 ps for a flop, and clocked level with the flops
 (release 1.0) their address and data bits took 753 hold buffers, against
 221 in release 1.1. The read path out of the files gains the same 20 ps.
 In route_12 the files' clock pins arrive at 249 to 270 ps at SS (late
-arrival), against 285 to 297 ps in route_09.
+arrival), against 285 to 297 ps in route_09. In route_14, with the gates,
+they arrive at 268.8 to 291.7 ps at SS, 8.0 to 30.9 ps ahead of the flops'
+mean late arrival (299.8 ps), and 0.7 to 20.4 ps ahead at FF
+(``make macro-clocks``). Four gates took a buffer one level up. At FF the
+lead of each file is smaller, because the wire-heavy feeds scale less
+between corners than the buffer-heavy tree. Their hold buffers fell from
+221 to 148.
 
 The gate's enable is launched by ``port_ren`` or ``port_wen`` at the flops'
 arrival and passes one OR gate into the gate's latch, which closes at the
@@ -962,7 +1062,12 @@ On late-derated arrivals alone the ``clk`` skew is 41.1 ps at SS and
 measured again for release 1.1. In route_12 sign-off's mean arrivals are
 257.2, 194.9 and 160.0 ps for ``clk`` and 109.6, 83.5 and 69.3 ps for
 ``apb_pclk`` at SS, TT and FF, and its skew figure is 52.9 ps, because the
-register files are now the earliest clock pins. Note that
+register files are now the earliest clock pins. In route_14 they are
+277.8, 210.0 and 172.2 ps for ``clk`` and 110.6, 84.0 and 69.5 ps for
+``apb_pclk``, and the skew figure is 34.9 ps. The mean moved 20.6 ps later at
+SS because the tree builder put the root of ``clk`` further east, and the
+trunk now has three buffers over 95.4 um against two over 70.6 um. The
+port budgets count from the mean and are met. Note that
 ``report_clock_skew`` counts the clock gates' own clock pins, which sit
 about 100 ps higher in the tree, and read 155.7 ps on ``clk`` at SS in
 route_08.

@@ -83,6 +83,16 @@ one survivor changes no output that any test can see:
 * ``u_apb_bridge.apb_write_hold`` inverted. The register is loaded in every
   transfer before its value is used, so only its power-up state differs.
 
+In the sign-off run of route_14 (commit ea6d6e9, gated register-file
+clocks) the runs covered 99.8% of the lines (634 of 635) and 98.4% of the
+branches (242 of 246), the same places uncovered as above. The mutants
+check caught 30 of 30 over all modules and 19 of 20 in control logic, with
+three more proved equivalent by sign-off (two lost resets of the
+regrowth monitor's valid flags, and one bit of the pre-clip window
+counter's reset value), and the same one survivor. Its draw held one mutant of a clock
+gate, the core clock of a register-file gate stuck at 0, which the
+``histogram`` run caught. No mutant of a gate's enable was drawn.
+
 Survivors of the draws before the rebalancing (``u_clipper.u_gain_csa``
 level 5, bit 1, and ``u_hb2.line_valid``) belong to logic that no longer
 exists in that form.
@@ -103,8 +113,8 @@ cycle and were used while the units were written. They are not part of CI,
 except the bench of the gated register-file clocks.
 
 ``tb/unit/histograms/tb_hist_gating.sv`` was written from the interface's
-Histogram unit section and the specification's Histograms section, by an
-engineer who did not write the RTL. It keeps its own model of every bin of
+Histogram unit section and the specification's Histograms section alone,
+apart from the RTL. It keeps its own model of every bin of
 every bank, reads the frozen banks through the unit's read port and checks
 each word. On every ``clk`` edge it checks each file's ``gated_clk``
 against its ``ren`` and ``wen``: an edge reaches a file exactly when
