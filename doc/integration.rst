@@ -60,15 +60,50 @@ running north to south on a 12.096 um pitch; the LEF abstract gives their
 places. The chip's grid above M9, or its bumps, must land on every strap.
 Below them the block has M8 straps on a 5.4 um pitch, M7 straps between
 the keep-out bands, M6 straps on a 2.7 um pitch and M5 straps down to the M1
-and M2 rails. The register files take about 70 mW of the block's 101.3 mW at
-SS, through M5 straps on a 1.08 um pitch over their M4 supply stripes.
+and M2 rails. The register files draw their current through M5 straps on
+a 1.08 um pitch over their M4 supply stripes.
 
-Sign-off holds the static drop to 2% of the supply with the block fed at
-every point of its M9 straps. The block drops 1.81% on VDD (11.4 mV) and
-1.33% on VSS at SS, worst at the register files. The chip's drop down to
-the M9 straps adds to this. The specification's 2% per rail is met by the
-block alone, so a chip that holds the sum at a cell to 2% has 0.19% of the
-supply (1.2 mV) left for its own grid at the block's straps. Where the chip
+Each register file is clocked only on the edges that read or write it, so
+the block's power depends on whether its histograms count. The figures are
+sign-off's at SS with extracted parasitics, each register file counted with
+the specification's 2 mW estimate on top of its typical-only Liberty
+power, so they are estimates.
+
+.. list-table:: Power per instance at SS (release 1.2, route_15, the histogram run on route_14's identical database)
+   :header-rows: 1
+
+   * - Use
+     - Power
+     - Register files
+     - Static drop, VDD
+     - Static drop, VSS
+   * - Histograms counting (``HIST_CTRL.ENABLE`` set), the figure to plan with
+     - 68.9 mW
+     - 36.9 mW
+     - 1.11%
+     - 0.69%
+   * - Histograms off (the reset value)
+     - 46.9 mW
+     - 17.0 mW
+     - 0.49%
+     - 0.70%
+   * - Bound: every file clocked on every edge (release 1.1)
+     - 101.3 mW
+     - 69.9 mW
+     - 1.81%
+     - 1.33%
+
+A filling bank draws its full power for a whole window (0.1 to 6.8 ms),
+which the grid sees as a steady load under the two filling banks of each
+kind, and the banks change roles at every window. The drop that the chip
+should budget for the block is therefore the bound in the last row, 1.81%
+on VDD (11.4 mV) and 1.33% on VSS, worst at the register files. Sign-off
+holds each figure to 2% with the block fed at every point of its M9
+straps. The chip's drop down to the M9 straps adds to this, so a chip that
+holds the sum at a cell to the specification's 2% has 0.19% of the supply
+(1.2 mV) left for its own grid at the block's straps, as in release 1.1.
+The 1.11% of the histogram run is an average over banks that change roles
+within the run, and a static budget should not count on it. Where the chip
 has its own budget for the drop to a block's pins, the two add.
 
 Clocks
@@ -392,10 +427,10 @@ At the boundary the two runs differ in the following:
   at the clock pin (under 1 ps) add well under 1 ps, and no cell is common
   to the top and block clock paths, so no reconvergence credit differs.
 
-The views of route_12 give the following differences, model slack minus
+The views of route_15 give the following differences, model slack minus
 flat slack in ps, positive where the model is optimistic:
 
-.. list-table:: Model against flat timing, route_12
+.. list-table:: Model against flat timing, route_15
    :header-rows: 1
 
    * - Ports
@@ -406,52 +441,59 @@ flat slack in ps, positive where the model is optimistic:
      - FF hold, mean
    * - ``duc_i0`` to ``duc_q1``
      - 64
-     - -0.38
-     - -0.13
-     - +0.89
+     - -0.29
+     - -0.12
+     - +0.86
      - +0.79
    * - ``duc_strobe``
      - 1
-     - -0.04
-     - -0.04
-     - +0.61
-     - +0.61
+     - -0.06
+     - -0.06
+     - +0.78
+     - +0.78
    * - ``apb_psel``, ``apb_pwrite``
      - 2
-     - -0.18
-     - -0.15
-     - +0.78
-     - +0.78
+     - -0.51
+     - -0.30
+     - +0.96
+     - +0.83
    * - ``apb_paddr[11:2]``
      - 10
-     - -1.22
-     - -0.63
-     - +1.55
+     - -1.18
+     - -0.68
+     - +1.53
      - +1.09
    * - ``apb_pwdata``
      - 32
-     - -0.21
-     - -0.10
+     - -0.18
+     - -0.08
      - +0.79
      - +0.77
    * - ``dac_*``, ``dac_valid``
      - 65
-     - -1.69
-     - -1.52
-     - -0.40
-     - -0.37
+     - +0.30
+     - +0.21
+     - -0.11
+     - -0.07
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - 34
-     - -0.63
-     - -0.57
-     - -0.19
-     - -0.17
+     - +0.38
+     - +0.25
+     - -0.12
+     - -0.09
    * - ``apb_irq``
      - 1
-     - -1.12
-     - -1.12
-     - -0.21
-     - -0.21
+     - -1.94
+     - -1.94
+     - -0.08
+     - -0.08
+
+With the clock-to-output taken at each load, the outputs now read within
+0.4 ps either way, against 1.69 ps pessimistic on ``dac_*`` in route_12.
+``apb_irq`` at SS stays 1.94 ps pessimistic. Its model is within 0.03 ps
+of the block at every load (``make check-views``), so the difference comes
+from the flat run's own timing of that path into the top's net, whose
+cause was not traced.
 
 The max column gives the difference of largest size with its sign.
 ``apb_penable`` and ``apb_paddr[1:0]`` are not read and have no timing in
@@ -485,13 +527,14 @@ The factor of 0.3 ps per fF lies above the 0.21 ps per fF measured at SS
 and the 0.13 ps per fF at FF. The 1 ps covers the interpolation (0.5 ps),
 the part of the input load error at FF that does not grow with C (0.6 to
 0.8 ps) and the clock pins. The output allowance is the output load error
-from the tables (1.4 and 0.6 ps), rounded up to 1.5 and 0.6 ps. The
-nearest results are ``capture_dac_i0_11`` at SS (1.69 ps pessimistic
-against 2.5 ps) and ``launch_duc_i1_3`` at FF (0.79 ps optimistic against
-1.22 ps) in route_12. On route_09's block with the same kind of models they
-were 1.59 and 0.78 ps. A register that is timed in one run and not the other
+from the tables of release 1.1 (1.4 and 0.6 ps), rounded up to 1.5 and
+0.6 ps, and it was kept when the tables took a figure at every load. The
+nearest results are ``capture_apb_irq`` at SS (1.94 ps pessimistic
+against 2.5 ps) and ``launch_apb_pwdata_22`` at FF (0.78 ps optimistic
+against 1.20 ps) in route_15, against ``capture_dac_i0_11`` (1.69 ps) and
+``launch_duc_i1_3`` (0.79 ps) in route_12. A register that is timed in one run and not the other
 fails. An edited SS model with the clock-to-output of ``dac_valid`` 5 ps
-short reads 3.5 ps optimistic and is refused, as is an FF model with the
+short reads 5.2 ps optimistic and is refused, as is an FF model with the
 hold of ``duc_i1[3]`` 4 ps low (4.8 ps optimistic). The release 1.0 models
 are refused at 109 registers at SS and 110 at FF.
 

@@ -201,3 +201,23 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 57,586, 52.92% at the floorplan
      - ``route_13.rst``
+   * - route_14
+     - ea6d6e9
+     - make signoff from a clean checkout (SIGNOFF PASS, checks 18 of 20); runs/signoff.csv recorded; power 46.9 mW, 68.9 mW with every histogram counting
+     - +10.1
+     - 0
+     - +9.99
+     - 0
+     - 0
+     - 57,586, 52.92% at the floorplan
+     - ``route_14.rst``
+   * - route_15
+     - e7e28cc
+     - release 1.2: one uninterrupted make signoff from a clean checkout (SIGNOFF PASS, checks 20 of 20), then signoff --release; byte-identical to route_14 at every stage
+     - +10.1
+     - 0
+     - +9.99
+     - 0
+     - 0
+     - 57,586, 52.92% at the floorplan
+     - ``route_15.rst``

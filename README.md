@@ -10,7 +10,7 @@ and output magnitudes fill ping-pong register files that software reads over
 APB. The block, `cutter_cfr`, is hardened in ASAP7 at 1.2288 GHz with eight
 register-file macros.
 
-![Routed cutter_cfr, registers coloured by unit, register files along the north edge](runs/route_12.png)
+![Routed cutter_cfr, registers coloured by unit, register files along the north edge](runs/route_15.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review is in `doc/design_review.rst` and the
@@ -18,112 +18,166 @@ notes for chip integration are in `doc/integration.rst`.
 
 ## Targets and results
 
-The figures come from the release 1.1 run route_12: one uninterrupted `make
-signoff THREADS=8` from a clean checkout of commit 3ab25e9 on an empty
+The figures come from the release 1.2 run route_15: one uninterrupted `make
+signoff THREADS=8` from a clean checkout of commit e7e28cc on an empty
 build folder, signed off in full by `signoff run` in both modes at SS, TT
 and FF, then `signoff run --release` on the same build. `runs/index.rst`
 lists every run with its commit.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.2288 GHz at SS, 0.63 V, 100 C, OCV 5%, 25 ps setup uncertainty | setup slack +10.05 ps, TNS 0 | route_12, sign-off |
-| Hold at FF (and SS, TT), 8 ps uncertainty | +9.995 ps at FF, +17.0 ps at TT, +29.9 ps at SS | route_12, sign-off |
-| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes | route_12, sign-off |
-| Port budgets 325 ps in, 405 ps out, 4.5 ns on APB | met; `clk` port registers within 9.1 ps and `apb_pclk` ones within 3.5 ps of the mean clock arrival at SS | route_12, sign-off |
-| Latency: group delay plus at most 40 cycles, equal on both paths and every run | G + 22 on both paths, spread 0 (77 cycles at 47 taps), on RTL and on both netlists | route_12, sign-off bench and gatesim, `make check-latency-gates` |
-| Throughput: one complex sample per path per cycle | 1.0 | route_12, sign-off bench, workload run |
-| Threshold changes within 8 cycles of a peak at the second half-band's output | exactly 4 cycles, proved by k-induction | route_12, `make check-threshold` |
-| SLVT at most 25% of cells | 0.04% (25 of 56,270 cells); 74.8% RVT after power recovery, the rest LVT | route_12, `make check-physical` |
-| Data-net fanout at most 24 | no fanout, slew or capacitance violation; every register over 24 leaf sinks judged from placed timing | route_12, sign-off, `make check-fanout` |
-| 1.5:1 rectangle at 53% starting utilisation, outline frozen at RTL freeze | die 170.100 x 113.400 um (1.5000, 19,289.3 um2, the frozen outline), 52.63% at the floorplan | route_12, `make check-physical`, sign-off goals |
-| Inputs west, outputs east, APB and test south | all 250 signal pins on their planned edges and layers, in the layout and in the LEF view | route_12, floorplan check, `make check-views` |
-| Signal routing M1 to M7, a third of M7 reserved | no block metal in the 14 M7 bands, only supply above M7, bands open in the LEF view | route_12, `make check-physical`, `make check-views` |
-| Static IR drop within 2% per rail (2 mW per macro) | VDD 1.81%, VSS 1.33% | route_12, sign-off |
-| Every main-chain stage within 60 ps of the worst in routed setup slack | all 22 stages within 37.3 ps of the worst (+10.1 ps) | route_12, `make check-stage-slack` |
-| About 50,000 cells | 54,914 standard cells at synthesis (51,505 without buffers and ties) and 8 macros, 56,270 placed | route_12, sign-off |
-| DRC and LVS | sign-off's DRC passed on the default draw and on 20 further seeds (2 to 21), 44 of the die's 216 windows each, with 38,643 markers in the default draw in 16 rules that sign-off does not judge (stock blocks break them too); sign-off's LVS passed, tracing the GDS's metal and vias to the cells' pins (the kit has no LVS deck, so no device was extracted) | route_12, sign-off, `runs/route_12.rst` |
-| GDS, LEF, netlist, SDC, Liberty at SS and FF | built by `make views` from the routed database; the Liberty models within 2 ps of the block at every clocked port, slew and edge, and within 1.7 ps of flat timing in a top of 212 registers | route_12, `make check-views`, `make check-liberty-flat` |
+| Core clock 1.2288 GHz at SS, 0.63 V, 100 C, OCV 5%, 25 ps setup uncertainty | setup slack +10.1 ps, TNS 0 | route_15, sign-off |
+| Hold at FF (and SS, TT), 8 ps uncertainty | +9.99 ps at FF, +15.5 ps at TT, +24.2 ps at SS | route_15, sign-off |
+| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes | route_15, sign-off |
+| Port budgets 325 ps in, 405 ps out, 4.5 ns on APB | met; `clk` port registers within 14.5 ps and `apb_pclk` ones within 2.6 ps of the mean clock arrival at SS | route_15, sign-off |
+| Latency: group delay plus at most 40 cycles, equal on both paths and every run | G + 22 on both paths, spread 0 (77 cycles at 47 taps), on RTL and on both netlists | route_15, sign-off bench and gatesim, `make check-latency-gates` |
+| Throughput: one complex sample per path per cycle | 1.0 | route_15, sign-off bench, workload run |
+| Threshold changes within 8 cycles of a peak at the second half-band's output | exactly 4 cycles, proved by k-induction | route_15, `make check-threshold` |
+| SLVT at most 25% of cells | 0.10% (59 of 57,586 cells); 73.9% RVT after power recovery, the rest LVT | route_15, `make check-physical` |
+| Data-net fanout at most 24 | no fanout, slew or capacitance violation; every register over 24 leaf sinks judged from placed timing | route_15, sign-off, `make check-fanout` |
+| 1.5:1 rectangle at 53% starting utilisation, outline frozen at RTL freeze | die 170.100 x 113.400 um (1.5000, 19,289.3 um2, the frozen outline), 52.92% at the floorplan | route_15, `make check-physical`, sign-off goals |
+| Inputs west, outputs east, APB and test south | all 250 signal pins on their planned edges and layers, in the layout and in the LEF view | route_15, floorplan check, `make check-views` |
+| Signal routing M1 to M7, a third of M7 reserved | no block metal in the 14 M7 bands, only supply above M7, bands open in the LEF view | route_15, `make check-physical`, `make check-views` |
+| Static IR drop within 2% per rail (2 mW per macro) | VDD 0.49%, VSS 0.70% with the bench's workload; 1.11% and 0.69% with every histogram counting; 1.81% and 1.33% in release 1.1 with every register file clocked on every edge, the chip's bound | route_15 and route_12, sign-off |
+| Every main-chain stage within 60 ps of the worst in routed setup slack | all 22 stages within 30.6 ps of the worst (+10.1 ps) | route_15, `make check-stage-slack` |
+| About 50,000 cells | 55,526 standard cells at synthesis (52,427 without buffers and ties) and 8 macros, 57,586 placed | route_15, sign-off |
+| DRC and LVS | sign-off's DRC passed on its default draw, 44 of the die's 216 windows, with 38,640 markers in 16 rules that sign-off does not judge (stock blocks break them too); sign-off's LVS passed, tracing the GDS's metal and vias to the cells' pins (the kit has no LVS deck, so no device was extracted) | route_15, sign-off |
+| GDS, LEF, netlist, SDC, Liberty at SS and FF | built by `make views` from the routed database; the Liberty models within 0.1 ps of the block at every clocked port, slew, load and edge, and within 1.94 ps of flat timing in a top of 212 registers | route_15, `make check-views`, `make check-liberty-flat` |
 
-Both sign-off runs of route_12 ended **SIGNOFF PASS** (29 checks passed,
-the locked limits, the outline goal and the record of `runs/signoff.csv`
-among them; not applicable: frozen, antenna, rebuilt, levels, faults). The
-project's own checks passed, 18 of 18, each also seen to fail on its bad
-case. The pending list `signoff/pending` is empty: cutter_cfr is signed off
-at its targets within the frozen outline.
+Power is not a target of the specification. Release 1.2 set the project's
+own goal of 70 mW with the bench's workload in `signoff/cutter_cfr.toml`.
+All power figures rest on the register files' typical-only model and the
+specification's 2 mW per file, so they are estimates.
 
-Power at SS is 101.3 mW with the bench's activity, 69.9 mW of it in the
-register files and 1.34 mW leakage. Power recovery moved 42,082 logic cells
-to RVT and leaves every recovered path about 10 ps above sign-off's limit in
-setup and at the hold margin (`runs/route_11.rst`). The flow's margins are
-derived in `doc/plan.rst` under Timing margins and budgets.
+| Power at SS, sign-off | Release 1.1 (route_12) | Release 1.2 (route_15) |
+|---|---|---|
+| bench's workload (histograms off), the goal's figure | 101.3 mW | 46.9 mW |
+| bench's histogram run (every histogram counting) | 102.4 mW | 68.9 mW |
+| register files in the histogram run | 70.0 mW | 36.9 mW |
+
+The histogram run is sign-off's power and drop with `-D
+power_run=test=histogram`, timed on route_14's database, which route_15
+repeats byte for byte at every stage.
+
+Both sign-off runs of route_15 ended **SIGNOFF PASS** (29 checks passed,
+the locked limits, the outline and power goals and the record of
+`runs/signoff.csv` among them; not applicable: frozen, antenna, rebuilt,
+levels, faults). The project's own checks passed, 20 of 20, each also seen
+to fail on its bad case. The pending list `signoff/pending` is empty:
+cutter_cfr is signed off at its targets within the frozen outline.
+
+Power recovery moved 42,407 logic cells to RVT and leaves every recovered
+path about 10 ps above sign-off's limit in setup and at the hold margin
+(`runs/route_11.rst`). The flow's margins are derived in `doc/plan.rst`
+under Timing margins and budgets.
 
 ## Status
 
 Closed:
 
 - specification, interface and review table, with the cases of three plan
-  reviews, of the review of route_06 and of the review of release 1.0 built
-  in;
+  reviews, of the review of route_06, of the review of release 1.0 and of
+  the two reviews of the gated clocks built in;
 - bit-exact reference model (`model/`) and the test cases it generates
   (`tests/cases/`);
 - full RTL at 47 taps (`rtl/`), one module per file, 22 stages in the main
-  chain;
+  chain, each register file and each bank's valid vector clocked only on
+  the edges that use it;
 - self-checking top-level bench (`tb/cfr_tb.sv`), 12 runs, with coverage
-  and mutants in CI;
+  and mutants in CI, and the unit bench of the gated register-file clocks
+  (`tb/unit/histograms/`), also in CI;
 - constraints for both modes and the flow from synthesis to GDS, ECO rounds,
   power recovery and views, driven by make, repeating byte for byte at a
   fixed thread count;
 - the physical plan in the specification (floorplan, power grid, clocking,
-  timing budgets, scan, high-fanout registers) and the flow's margins
-  derived from measured correlation with sign-off;
+  timing budgets, scan, high-fanout registers, power) and the flow's
+  margins derived from measured correlation with sign-off;
 - hand-off views (GDS, LEF, netlist, SDC of both modes, Liberty at SS and
   FF, SPEF), the Liberty models held to the routed block by `make
   check-views` and to flat timing by `make check-liberty-flat`, and the
-  integration notes;
+  integration notes with the power and drop per instance;
 - the project's own checks (`scripts/`, `make checks`), each seen to fail on
-  its bad case;
+  its bad case, and the power breakdown by unit and kind (`make
+  power-breakdown`);
 - RTL freeze and the frozen outline;
-- release 1.0 and release 1.1.
+- release 1.0, release 1.1 and release 1.2.
 
 Open and known weaknesses:
 
 - the main-chain paths keep about 10 ps of setup slack at SS after power
   recovery, by design of its 10 ps margin, and sign-off reads FF hold at
-  +9.995 ps, 0.005 ps under the flow's own reading at its 10 ps margin; the
+  +9.99 ps, 0.01 ps under the flow's own reading at its 10 ps margin; the
   margin's derivation leaves 4 ps for that difference, and the 6 ps kept
   for timing the block flat in the chip stand;
-- sign-off's DRC samples 44 of 216 windows a draw; 21 draws passed on
-  release 1.1, but the draws are random and no record says which windows
+- sign-off's DRC samples 44 of 216 windows a draw; release 1.1 passed 21
+  draws, release 1.2 its default draw, and no record says which windows
   their union covers;
 - the rsqrt's ``clp_s5`` stays light by one adder level before and after
-  recovery (+46.9 ps against +10.1 ps), and the reorder's output stage
-  likewise (+47.4 ps); a level (about 90 ps) is worth more than the 60 ps
-  window, so the cuts cannot even them;
-- power is measured by sign-off with the bench's activity; the flow's own
-  power reports use default activity and are given only for comparison
-  before and after recovery;
-- the register files draw most of the block's power, because sign-off
-  counts each one's Liberty clock power at 1.2288 GHz and adds the
-  specification's 2 mW on top, and every timing figure through them rests
-  on a typical-only view;
+  recovery, and the reorder's output stage likewise; a level (about 90 ps)
+  is worth more than the 60 ps window, so the cuts cannot even them;
+- sign-off's power with the bench's workload leaves the histograms off (the
+  reset value of `HIST_CTRL.ENABLE`), so it omits their register files'
+  clock power and their logic; the histogram run gives the block with every
+  histogram counting, and the chip should plan with that figure and with
+  release 1.1's drop;
+- the valid-vector gates added about 300 hold buffers on scan links into
+  and out of the vector flops (1,922 hold buffers in all against 1,718 in
+  release 1.1, while those at the register files' inputs fell from 221 to
+  148); stitching each vector's flops together was not tried;
+- the register files' clocks lead the flops' mean arrival by 8.0 to
+  30.9 ps at SS and 0.7 to 20.4 ps at FF, judged against the mean and not
+  against each file's own launching flops; every path into and out of them
+  is signed off at both corners;
+- a mutant that keeps a gate enabled changes only power, so the top-level
+  bench cannot see it; sign-off replaces such a mutant when its proof shows
+  no output change, and the unit bench of the gated clocks catches it;
+  none was drawn in release 1.2;
 - one mutant survives: an APB hold register that differs only in its
   power-up state; `doc/verification.rst` explains why no test at the ports
   can catch it;
 - each Liberty model carries one side of the clock-to-output (the latest at
-  SS, the earliest at FF); above 5 fF of load (10 fF on `dac_*`) its
-  clock-to-output is optimistic by 5% of the table's further change (about
-  2 ps at 23 fF on `dac_*` at SS); the resets' recovery arcs carry no OCV;
-  the flat check's bounds are derived on one top, with `DFFHQNx1` drivers
-  and 1.6 fF loads, and its FF hold base of 1 ps has 0.43 ps to spare
-  (`doc/integration.rst`);
+  SS, the earliest at FF); the resets' recovery arcs carry no OCV; the flat
+  check's bounds are derived on one top, with `DFFHQNx1` drivers and
+  1.6 fF loads (`doc/integration.rst`);
 - the high-fanout check assigns a sink to a unit by the registers placed
   nearest to it, and the hold buffer report follows logic through two gates
   at most, so their classes behind logic are approximate;
-- the block meets the specification's 2% static drop alone (VDD 1.81%), so
-  a chip that holds the sum at a cell to 2% has 0.19% left for its own grid
-  at the block's straps;
 - the register files have no layout, and the chip must merge theirs into
   the GDS.
+
+## Release 1.2
+
+Release 1.2 is commit e7e28cc (tag `v1.2`), built and signed off by run
+route_15 on 2026-12-23. One uninterrupted `make signoff THREADS=8` from a
+clean checkout on an empty build folder ran 08:05 to 09:26 UTC and ended in
+SIGNOFF PASS with `make checks` passing 20 of 20; `signoff run
+signoff/cutter_cfr.toml --release` on that build ended in SIGNOFF PASS at
+09:20 UTC with nothing pending. The latency runs passed on the routed
+netlist, and `make views` built every hand-off view. route_15 repeats
+route_14 byte for byte at every stage. The commits after the release
+change only documents and run records.
+
+Changes since release 1.1:
+
+- each register file is clocked through a gate of its own, enabled by its
+  registered read and write enables, with `scan_en` as test enable; the
+  clock tree stage hangs each gate where release 1.1's leaf buffer stood
+  and moves four of them onto a buffer one level up, by measured arrival;
+- each bank's valid vector is clocked only when it is reset, cleared or
+  written, through a gate whose clear term is a flop set one cycle ahead
+  of any clear;
+- power with the bench's workload fell from 101.3 to 46.9 mW, and with
+  every histogram counting from 102.4 to 68.9 mW (`runs/route_14.rst`);
+  the specification derives the power of each register file, and
+  `make power-breakdown` splits sign-off's power by unit and kind;
+- `make macro-clocks` gives the register files' clock arrivals and every
+  clock gate's enable slack at SS and FF in both modes, `make
+  check-hist-gating` runs the unit bench of the gated clocks, and CI runs
+  it;
+- the Liberty models carry the block's clock-to-output at each of their
+  tables' seven loads, so they hold above 5 fF as well as at it;
+- `runs/signoff.csv` was renewed with `signoff run --record` on route_14,
+  since power moved the main figures.
 
 ## Release 1.1
 
@@ -170,7 +224,7 @@ route_09 on 2026-12-22 (setup +10.02 ps, FF hold +9.68 ps, 56,724 placed
 cells). It stays buildable from its tag: check out `v1.0` (commit d4276ca)
 in a fresh clone, make `build/` empty (or a link to an empty folder), and
 run `make signoff THREADS=8`. Release 1.1 builds the same way from `v1.1`
-(commit 3ab25e9). Its figures are in `runs/route_09.rst`.
+(commit 3ab25e9), and release 1.2 from `v1.2` (commit e7e28cc). Its figures are in `runs/route_09.rst`.
 
 ## RTL freeze
 
@@ -183,8 +237,13 @@ regrowth monitor adds 18 low sum bits in `rgm_s2` instead of 16, which evens
 7de6f36, for the high-fanout review of release 1.0: the first half-band's
 phase ring carries the synthesis keep attribute like the reorder's copy of
 it, so that synthesis keeps both. Latency and function are unchanged, and
-the bench, coverage and mutants pass as before. Synthesis now gives 54,914
-standard cells, 52.63% of the frozen core.
+the bench, coverage and mutants pass as before. Release 1.2 changed the
+histograms for power, after sign-off's power report of release 1.1: the
+register files and the valid vectors are clocked only on the edges that use
+them (commits 00211d5 and 638c375). The ports, registers, latency and
+contents are unchanged, and the top-level bench
+passes unchanged. Synthesis now gives 55,526 standard cells, 52.92% of the
+frozen core.
 
 ## The project's own checks
 
@@ -201,7 +260,10 @@ every clocked port, slew and edge at SS and FF within 2 ps, and the LEF's
 pins, supply pins and M7 bands against the plan), the Liberty models against
 flat timing of the routed netlist in a top of 212 registers
 (`check-liberty-flat`, the flat timing across a hierarchy), and the
-high-fanout registers of the placed design (`check-fanout`). Sign-off's
+high-fanout registers of the placed design (`check-fanout`), and the unit
+bench of the gated register-file clocks under Verilator and Icarus
+(`check-hist-gating`, whose bad cases are a gate enabled one cycle late and
+a gate always enabled). Sign-off's
 gatesim already runs both latency runs on the synthesized and on the final
 netlist, so that check reads gatesim's result from the sign-off report
 rather than simulating a second time.
@@ -216,7 +278,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 ## Build and test
 
 The test command is `make ci`. It runs the model's self-checks, sign-off of
-the sources with the bench, coverage and mutants, the flow through global placement
+the sources with the bench, coverage and mutants, the unit bench of the
+gated register-file clocks, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, the floorplan rules), and sign-off's early
 check of the stitched database. `.ci/run` calls it.
@@ -232,6 +295,8 @@ Other targets:
 | `make views` | GDS, LEF, netlist, SDC of both modes, Liberty at SS and FF (each in a session of its own corner, without the driving cell, carrying the block's derated port timing), SPEF in `build/views/` |
 | `make checks` | the project's own checks and their bad cases |
 | `make hold-buffers` | the routed database's hold buffers by endpoint class and clock arrival at FF |
+| `make macro-clocks` | the register files' clock arrivals and every clock gate's enable slack, at SS and FF in both modes |
+| `make power-breakdown` | sign-off's power by unit and by kind, from `power/instances.tsv` |
 | `make signoff` | everything from a clean checkout, the full `signoff run`, and `make checks` |
 | `tb/run_bench.sh` | the top-level bench in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases |
