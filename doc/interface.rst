@@ -208,8 +208,8 @@ as zero.
    * - 0x000
      - ``ID``
      - RO
-     - 0xCF01_2F13 at 47 taps
-     - [31:16] 0xCF01, [15:8] HB1 length, [7:0] HB2 length
+     - 0xCF02_2F13 at 47 taps
+     - [31:16] revision, 0xCF02 from release 1.3 (0xCF01 before), [15:8] HB1 length, [7:0] HB2 length
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -219,12 +219,12 @@ as zero.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] ``PRE_SWAP``, [1] ``POST_SWAP``, [2] ``STROBE_ERR`` (set with the sticky bit)
+     - [0] ``PRE_SWAP``, [1] ``POST_SWAP``, [2] ``STROBE_ERR`` (set with the sticky bit), [3] ``PEAK0`` and [4] ``PEAK1`` (new in release 1.3)
    * - 0x00C
      - ``IRQ_MASK``
      - RW
      - 0
-     - [2:0] enables for the causes of ``IRQ_STATUS``
+     - [4:0] enables for the causes of ``IRQ_STATUS`` ([4:3] new in release 1.3)
    * - 0x010
      - ``HIST_CTRL``
      - RW
@@ -265,10 +265,37 @@ as zero.
      - RO
      - 0x00FF_FFFF
      - [23:0] the threshold register ``T`` at the cycle of the read
+   * - 0x038, 0x058
+     - ``PEAK_COUNT0``, ``PEAK_COUNT1``
+     - RO, write clears
+     - 0
+     - [15:0] valid peaks of the path since reset or the last write, saturating at 0xFFFF (new in release 1.3)
 
 A ``HIST_CTRL`` write whose ``WINDOW`` lies outside 17 to 23 is refused as a
 whole: neither field changes and the transfer ends with ``apb_pslverr``.
 ``HIST_CTRL`` is read by each histogram when a window starts.
+
+Peak events
+-----------
+
+New in release 1.3. A valid peak of path ``k`` is a cycle ``c`` in which
+that path's regrowth monitor flags a peak on a valid sample, the same event
+that tightens ``THRESHk`` at the end of ``c``. The register block registers
+the event once, so it sees the peak in cycle ``c + 1``, and on the edge that
+ends ``c + 1`` it sets ``IRQ_STATUS.PEAKk`` and counts the peak in
+``PEAK_COUNTk``. A read whose request is seen in cycle ``c + 2`` or later
+returns both, one cycle after the tightened threshold can be read. In the
+cases below, "the same cycle" means the register block's cycle ``c + 1`` and
+the core cycle in which the APB request is seen.
+
+``apb_irq`` is the OR of the ``IRQ_STATUS`` bits enabled by ``IRQ_MASK``,
+registered in the core domain and passed to ``apb_pclk`` by a two-flop
+synchroniser, as for the older causes. ``PEAK_COUNTk`` counts every valid
+peak of its path, one a cycle at most, and holds 0xFFFF once it gets there.
+A write of any value to it clears it, and the write completes without an
+error. Release 1.2 (``ID`` 0xCF01) has none of these bits or registers:
+there ``IRQ_STATUS`` and ``IRQ_MASK`` bits [4:3] read zero and offsets 0x038
+and 0x058 are unmapped.
 
 Histogram banks
 ---------------
@@ -335,6 +362,26 @@ Where requests meet
    * - A register written by APB in the same cycle as hardware sets it
      - A set of ``STROBE_ERR`` or an interrupt cause wins over a W1C clear
        in the same cycle.
+   * - A W1C of ``IRQ_STATUS.PEAKk`` in the same cycle as a peak of path ``k``
+     - The bit stays set, as for every cause (new in release 1.3).
+   * - A write to ``PEAK_COUNTk`` in the same cycle as a peak of path ``k``
+     - The count is cleared and the peak counted after the clear, so the
+       register then reads 1 (new in release 1.3).
+   * - A read of ``PEAK_COUNTk`` in the same cycle as a peak of path ``k``
+     - The read returns the count before that peak; the next read returns
+       it one higher (new in release 1.3).
+   * - A peak while ``PEAK_COUNTk`` holds 0xFFFF
+     - The count stays at 0xFFFF and ``IRQ_STATUS.PEAKk`` is set as usual
+       (new in release 1.3).
+   * - ``rst_n`` alone in mid-count
+     - Both counts, ``IRQ_STATUS`` and ``IRQ_MASK`` return to zero with the
+       other registers; peaks are counted again from the first valid
+       output after the reset, as the thresholds tighten again (new in
+       release 1.3).
+   * - ``apb_presetn`` alone in mid-count
+     - The counts and ``IRQ_STATUS`` keep counting and setting in the core
+       domain, and ``apb_irq`` is low while the APB side is in reset (new in
+       release 1.3).
    * - A strobe in the wrong phase
      - It is ignored and sets ``STATUS.STROBE_ERR`` and ``IRQ_STATUS.STROBE_ERR``.
    * - A missing strobe in phase 0

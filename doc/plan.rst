@@ -1359,3 +1359,126 @@ out costs only the test of the six flops themselves.
 The functional constraints hold ``scan_en`` and ``test_mode`` at 0. Hold
 repair at the clock tree leaves ``scan_en`` free, and the shift paths are
 repaired to the same 10 ps margin as the functional ones.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the peak interrupts and peak counters of the interface
+specification (Peak events) to the signed-off release 1.2 as a functional
+ECO. The release 1.2 RTL, bench, cases, constraints and flow scripts stay as
+they are, so ``make`` still rebuilds release 1.2's routed database, and the
+ECO starts from that database. Everything the ECO adds lives in
+``eco/peak_irq``: the RTL change and the bench, model and case changes as
+patches that ``make`` applies to a copy in ``build/peak_irq/src``, and the
+ECO stage script.
+
+The change is confined to the register block. ``cfr_regs`` takes each path's
+``peak`` and ``peak_valid`` from the regrowth monitor and registers their AND
+in ``peak_event``. The threshold loop therefore gains the load of one AND
+gate input on each ``peak`` flop, and nothing of the new logic sits in the
+loop. The event sets ``IRQ_STATUS`` bits [4:3] and counts in the saturating
+``peak_count`` one cycle later, one cycle behind the threshold update.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Change
+   * - ``u_regs.peak_event[1:0]``
+     - 2
+     - new
+   * - ``u_regs.peak_count[31:0]`` (path 1 in [31:16])
+     - 32
+     - new
+   * - ``u_regs.irq_status[4:3]``, ``u_regs.irq_mask[4:3]``
+     - 4
+     - new
+   * - ``u_regs.irq_status[2:0]``, ``u_regs.irq_mask[2:0]``, ``u_regs.irq``
+     - 7
+     - next state changed (wider clear, mask and OR)
+   * - ``u_regs.resp_rdata[17:0]``
+     - 18
+     - next state changed (read mux: ``ID`` bits 17 and 16, the new bits and registers)
+
+``resp_rdata[31:18]`` keep their next state: ``ID`` differs from release 1.2
+only in bits 16 and 17, and no new field reaches bit 18. The ECO keeps their
+cones.
+
+Physical plan
+~~~~~~~~~~~~~
+
+The stage (``eco/peak_irq/eco.tcl``) works on the routed release 1.2
+database in these steps.
+
+- The patched copy is synthesised by the release's own synthesis script.
+  For each register of the table the stage walks the patched netlist back
+  from its D pin to registers, ports and constants, and copies the cells in
+  between into the database under new names. A cone input is joined to the
+  net on the same pin of the same-named register in the database. The 25
+  changed registers' D pins move to the copied cones, and every gate left
+  without a load behind their old D nets is removed, repeatedly, until none
+  is dead.
+- New registers are ``SDFHx1`` scan flops, like every register of the block.
+- New cells start at the mean position of the placed pins they connect to,
+  which puts them among the register block's cells, south of the centre
+  between x = 70 and 100 um. Fill is taken out, every start cell is
+  locked, and the legaliser puts the new cells in the nearest gaps. Fill
+  goes back where no new cell stands, and the remaining gaps take new fill.
+  The stage stops if a start cell has moved.
+- Each new flop is clocked from the nearest leaf of the ungated ``clk`` tree
+  (the tree of ``u_regs.irq_reg``), at most two new flops on a leaf, so that
+  no leaf grows by more than two sinks over the 22 of the tree builder.
+- The new flops join the shortest ``clk`` chains, in order of name, so the
+  15 chains end within one flop of each other (567 or 568 from 565 and 566).
+  The flops of a chain are inserted after the member nearest their mean
+  position, and the chain list is written again for the scan check.
+- The nets on new cells, the changed registers' D nets and every net that
+  lost a pin are routed again (global route in incremental mode, then
+  detailed route). All other wires, the power grid and the supply layers M8
+  and M9 stay as they are.
+- The routed result is extracted, and setup and hold are repaired on the
+  new and changed paths only. A repair that touches a start cell stops the
+  stage. The new paths are short: the counters are 16-bit increments and
+  the read mux adds two addresses to a mux that already met timing.
+
+ECO targets
+~~~~~~~~~~~
+
+The bounds come from the patch's own synthesis (the frozen synthesis
+script on the patched copy): 882 cells in the cones of the 63 registers of
+the table, 38 new flops, no constant input, and 351 cone inputs (349
+register outputs and 2 ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``cells_added``
+     - 1,152
+     - 882 cone cells and 38 flops, and up to two hold buffers at each of
+       the 116 new endpoints (63 D pins, 38 new scan inputs and the 15 scan
+       inputs that follow an insertion)
+   * - ``cells_removed``
+     - 882
+     - the old cones of the changed registers compute a subset of the new
+       cones' functions, so they hold no more cells than the new cones
+   * - ``nets_rerouted``
+     - 1,550
+     - 882 cone outputs, 38 flop outputs, 351 cone inputs, up to 38 clock
+       leaves and 15 chain links, and up to 226 nets of hold buffers and of
+       removed cells' inputs
+   * - ``power_mw``
+     - 70
+     - the project's power goal of release 1.2
+
+Release 1.2's figures are held on the ECO'd database as well: setup and FF
+hold at the flow's 10 ps margin, every main-chain stage within 60 ps of the
+worst, latency ``G + 22``, drop within 2%, the SLVT share and fanout limits,
+and the project's own checks. The block's LEF view must equal release 1.2's,
+so that the chip keeps its floorplan.
