@@ -9,7 +9,10 @@ the routed block of route_06 added five more (E1 to E5). Review of the
 gated register-file clocks of release 1.2, from the requirements and the
 specification's Histograms, Power and Clocking sections alone, added six
 (G1 to G6), and a review of the gated valid vectors and the choice of the
-files' clock feeds added seven (G7 to G13). Each row
+files' clock feeds added seven (G7 to G13). The release 1.3 ECO was
+reviewed from the requirements and the interface's register sections and
+the specification's Release 1.3 ECO section alone, which added ten (H1 to
+H10). Each row
 gives the failing case, its severity, the fix and the test or run in this
 repository that covers it. Bench runs are named by their plusargs in
 ``design.json``.
@@ -392,3 +395,96 @@ repository that covers it. Bench runs are named by their plusargs in
      - The decode uses ``port_wen`` and ``hist_s3_bin``, the registers of
        the macro's own write. Now stated.
      - Unit bench ``tb_hist_gating``.
+   * - H1
+     - The copied cones join each input at the start register's own pin,
+       the root of its buffer tree. The core reset reaches about 45 new
+       gates, and the copy of the reset bypass mux would drive them all
+       from one unbuffered net, past the fanout limit of 24 and slowing
+       the reset tree under the histograms' valid gates.
+     - serious
+     - A cone cell whose inputs all come from the database, and which the
+       database already holds on the same signals (buffers looked through),
+       is taken from the database instead of copied (258 of 882 cells,
+       the reset mux among them). After legalisation each new input on a
+       start net moves to the nearest net of that net's buffer tree with
+       room under the fanout limit. Repair then fixes what remains on new
+       nets.
+     - ECO sign-off: electrical and slack on the ECO'd database;
+       ``make checks-eco`` fanout.
+   * - H2
+     - New flops inserted after the nearest chain member put about 60 um of
+       scan wire on a main-chain register's output, a start path that the
+       ECO may not repair. The first trial run read -49 ps of setup at
+       ``hb2_s1_row_i`` for this reason.
+     - serious
+     - The new flops go to the head of each chain, where the scan input's
+       buffer drives the link, so no start register's output takes a new
+       load. The long link lands on a new flop's own output.
+     - ECO sign-off slack in both modes; ``make checks-eco`` scan flush
+       through every chain.
+   * - H3
+     - Two new sinks on a clock leaf delay its 22 start flops by a few ps,
+       which can take a start path that hold repair left just above the
+       10 ps margin below it, with no repair allowed on start cells.
+     - serious
+     - At most two new flops per leaf, as before. The risk is measured,
+       not removed: sign-off's FF hold on the ECO'd database is compared
+       with release 1.2's, and any start path below the margin is listed.
+     - ECO sign-off slack at FF; runs/ record of the ECO.
+   * - H4
+     - The bound on ``nets_rerouted`` (1,550) is below its own worst case:
+       232 hold-buffer nets alone exceed the 226 allowed together with the
+       removed cells' inputs, and the new scan-enable pins were not counted.
+     - serious
+     - The bounds stay as written before the first ECO run. If a bound is
+       missed, the item goes to ``signoff/pending`` with its figure and
+       this cause.
+     - ECO sign-off goals.
+   * - H5
+     - The start place of cells whose pins all go to other new cells was
+       undefined, and the AND of ``peak`` and ``peak_valid`` could be
+       pulled toward the register block, putting tens of um of wire on the
+       one-cycle threshold loop.
+     - serious
+     - A cell fed only from start nets stands at the mean of its drivers,
+       so the AND sits by the monitor's flops and its long wire is its own
+       output. Other cells start at the mean of their placed neighbours,
+       taken three times.
+     - ``make checks-eco`` threshold response and stage table; sign-off
+       slack.
+   * - H6
+     - "The next read returns it one higher" is false when more peaks,
+       saturation or a clear come within the 86 core cycles to the next
+       read.
+     - minor
+     - Now: a read seen in cycle ``c + 2`` or later includes that peak.
+     - Bench run ``peak_clear``.
+   * - H7
+     - The bound on removed cells does not follow from the functions, since
+       the routed cones hold repair buffers; ``irq_status[2:0]`` and
+       ``irq_mask[2:0]`` keep their next state and need no copy.
+     - minor
+     - The bound stands as written. The six registers are copied with the
+       rest; their cones cost a few cells.
+     - ECO sign-off goals.
+   * - H8
+     - The chain lengths quoted (565 and 566) disagree with the scan
+       table (564 and 565).
+     - minor
+     - The table is route_09's. Release 1.2's chain list (route_15) has
+       eleven chains of 565 and four of 566; the text says so.
+     - ``make checks-eco`` scan flush.
+   * - H9
+     - The reroute named no layer range, and a router left to itself could
+       use M8 or M9.
+     - minor
+     - The stage sets the flow's own routing layers (M2 to M7 for signals)
+       before routing, and ``[frozen]`` holds M8 and M9.
+     - ECO sign-off ``frozen`` and ``routing``.
+   * - H10
+     - ``PEAK_COUNT`` was "RO, write clears", against the rule that writes
+       to read-only registers are ignored.
+     - minor
+     - The access is now "RW, a write clears", and the rule names the
+       exception.
+     - Bench run ``peak_clear``.

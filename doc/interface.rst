@@ -149,7 +149,8 @@ A transfer ends with ``apb_pslverr`` set and has no effect when:
 * the core is in reset when it starts, or ``rst_n`` asserts while it waits.
 
 Reads of unmapped register addresses return zero, and writes to them or to
-read-only registers are ignored, all without an error.
+read-only registers are ignored, all without an error. A write to
+``PEAK_COUNT0`` or ``PEAK_COUNT1`` clears it, whatever the value written.
 
 Resets
 ------
@@ -267,7 +268,7 @@ as zero.
      - [23:0] the threshold register ``T`` at the cycle of the read
    * - 0x038, 0x058
      - ``PEAK_COUNT0``, ``PEAK_COUNT1``
-     - RO, write clears
+     - RW, a write clears
      - 0
      - [15:0] valid peaks of the path since reset or the last write, saturating at 0xFFFF (new in release 1.3)
 
@@ -368,8 +369,8 @@ Where requests meet
      - The count is cleared and the peak counted after the clear, so the
        register then reads 1 (new in release 1.3).
    * - A read of ``PEAK_COUNTk`` in the same cycle as a peak of path ``k``
-     - The read returns the count before that peak; the next read returns
-       it one higher (new in release 1.3).
+     - The read returns the count before that peak. A read seen in cycle
+       ``c + 2`` or later includes it (new in release 1.3).
    * - A peak while ``PEAK_COUNTk`` holds 0xFFFF
      - The count stays at 0xFFFF and ``IRQ_STATUS.PEAKk`` is set as usual
        (new in release 1.3).

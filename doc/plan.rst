@@ -1394,9 +1394,12 @@ loop. The event sets ``IRQ_STATUS`` bits [4:3] and counts in the saturating
    * - ``u_regs.irq_status[4:3]``, ``u_regs.irq_mask[4:3]``
      - 4
      - new
-   * - ``u_regs.irq_status[2:0]``, ``u_regs.irq_mask[2:0]``, ``u_regs.irq``
-     - 7
-     - next state changed (wider clear, mask and OR)
+   * - ``u_regs.irq``
+     - 1
+     - next state changed (five causes in the OR)
+   * - ``u_regs.irq_status[2:0]``, ``u_regs.irq_mask[2:0]``
+     - 6
+     - next state unchanged, copied with the new bits of their registers
    * - ``u_regs.resp_rdata[17:0]``
      - 18
      - next state changed (read mux: ``ID`` bits 17 and 16, the new bits and registers)
@@ -1420,23 +1423,34 @@ database in these steps.
   without a load behind their old D nets is removed, repeatedly, until none
   is dead.
 - New registers are ``SDFHx1`` scan flops, like every register of the block.
-- New cells start at the mean position of the placed pins they connect to,
-  which puts them among the register block's cells, south of the centre
-  between x = 70 and 100 um. Fill is taken out, every start cell is
+- A cone cell whose inputs all come from the database, and which the
+  database already holds on the same signals, is taken from there rather
+  than copied. Buffers are looked through, so that the copy joins the
+  existing trees (the core reset and the address decode among them).
+- A new cell fed only from start nets starts at the mean position of its
+  drivers, so that its long wire, if any, is its own output. This keeps the
+  AND of ``peak`` and ``peak_valid`` beside the monitor's flops. Every other
+  new cell starts at the mean position of the placed pins it connects to,
+  taken three times, which puts most of them among the register block's
+  cells, south of the centre between x = 70 and 100 um. Fill is taken out, every start cell is
   locked, and the legaliser puts the new cells in the nearest gaps. Fill
   goes back where no new cell stands, and the remaining gaps take new fill.
-  The stage stops if a start cell has moved.
+  The stage stops if a start cell has moved. Each new input on a start net
+  then moves to the nearest net of that net's buffer tree that has room
+  under the fanout limit of 24.
 - Each new flop is clocked from the nearest leaf of the ungated ``clk`` tree
   (the tree of ``u_regs.irq_reg``), at most two new flops on a leaf, so that
   no leaf grows by more than two sinks over the 22 of the tree builder.
 - The new flops join the shortest ``clk`` chains, in order of name, so the
-  15 chains end within one flop of each other (567 or 568 from 565 and 566).
-  The flops of a chain are inserted after the member nearest their mean
-  position, and the chain list is written again for the scan check.
+  15 chains end within one flop of each other (567 or 568, from release
+  1.2's eleven chains of 565 and four of 566). They are inserted at the
+  chain's head, where the scan input's buffer drives the link, so that no
+  start register's output takes the load of a new scan wire. The chain list
+  is written again for the scan check.
 - The nets on new cells, the changed registers' D nets and every net that
   lost a pin are routed again (global route in incremental mode, then
-  detailed route). All other wires, the power grid and the supply layers M8
-  and M9 stay as they are.
+  detailed route) on the flow's own layers, M2 to M7 for signals. All other
+  wires, the power grid and the supply layers M8 and M9 stay as they are.
 - The routed result is extracted, and setup and hold are repaired on the
   new and changed paths only. A repair that touches a start cell stops the
   stage. The new paths are short: the counters are 16-bit increments and
