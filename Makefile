@@ -217,10 +217,17 @@ SIGNOFF_FLAGS ?=
 
 include scripts/checks.mk
 
-signoff: final views
+# Release 1.2 and the release 1.3 ECO on it are signed off in one run
+SIGNOFF_ECO_OUT ?= build/signoff/eco
+
+signoff: final views eco-views
 	@status=0; \
 	signoff run signoff/cutter_cfr.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -D build=$(BUILD) || status=1; \
+	signoff run signoff/cutter_cfr_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) -D build=$(BUILD) \
+	  -D eco_build=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory eco-bench-bad || status=1; \
 	exit $$status
 
 # REPORTS AND CHECKS
@@ -293,7 +300,7 @@ clean:
 # early check of the stitched database.
 SIGNOFF_CI := build/ci
 
-ci: ci-model ci-function ci-units ci-place ci-early
+ci: ci-model ci-function ci-units ci-eco ci-place ci-early
 
 ci-model:
 	python3 model/test_model.py
@@ -303,7 +310,99 @@ ci-function:
 
 ci-units: check-hist-gating
 
+# The patched bench on the patched RTL, frozen runs and the release 1.3 cases
+ci-eco: eco-bench
+
 ci-early: $(BUILD)/scan_stitch/scan_stitch.odb
 	signoff run signoff/cutter_cfr.toml --early $< -j $(THREADS) --out $(SIGNOFF_CI)/early
 
-.PHONY: ci ci-model ci-function ci-units ci-early
+.PHONY: ci ci-model ci-function ci-units ci-eco ci-early
+
+# RELEASE 1.3 ECO
+# The ECO patches a copy of the sources and works on release 1.2's routed
+# database, which the stages above rebuild from the frozen sources.
+ECO_DIR := eco/peak_irq
+ECO_BUILD ?= build/peak_irq
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tests.patch
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py) $(shell find tests/cases -type f))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth eco-cells eco-repair eco-final eco-views eco-bench eco-bench-bad
+
+$(ECO_SRC)/inputs.sha: $(ECO_PATCHES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_DIR)/rtl.patch
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_DIR)/tests.patch
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# Synthesis of the patched copy by the frozen script
+$(ECO_FLOW)/synth/inputs.sha: flow/synth.tcl $(SETTINGS) $(ECO_SRC)/patched FORCE
+	$(call stamp,flow/synth.tcl $(SETTINGS) $(ECO_RTL_FILES),HB1_TAPS=$(HB1_TAPS))
+
+$(ECO_FLOW)/synth/synth.v: $(ECO_FLOW)/synth/inputs.sha
+	$(call run,RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl)
+	@tail -n +1 $(@D)/cell_kinds.rpt
+
+eco-synth: $(ECO_FLOW)/synth/synth.v
+
+# New cells, clock, scan and routing on the release 1.2 database
+ECO_START := $(BUILD)/final/final.odb
+ECO_CHAINS := $(BUILD)/scan_stitch/scan_chains.txt
+
+$(ECO_FLOW)/eco_cells/inputs.sha: $(ECO_DIR)/eco.tcl $(LOAD_CORNERS) $(ECO_START) $(ECO_CHAINS) $(ECO_FLOW)/synth/synth.v FORCE
+	$(call stamp,$(ECO_DIR)/eco.tcl $(LOAD_CORNERS) $(ECO_START) $(ECO_CHAINS) $(ECO_FLOW)/synth/synth.v,THREADS=$(THREADS))
+
+$(ECO_FLOW)/eco_cells/eco.odb: $(ECO_FLOW)/eco_cells/inputs.sha
+	$(call run,DB_IN=$(ECO_START) NETLIST=$(ECO_FLOW)/synth/synth.v CHAINS_IN=$(ECO_CHAINS) $(OPENROAD) $(ECO_DIR)/eco.tcl)
+	@grep -E "^(Cone|Created|Swept|ECO)" $(@D)/eco_cells.log
+
+eco-cells: $(ECO_FLOW)/eco_cells/eco.odb
+
+# Repair of the new and changed paths on extracted parasitics
+$(ECO_FLOW)/eco_repair/inputs.sha: $(ECO_DIR)/repair_rounds.sh $(ECO_DIR)/repair.tcl flow/extract.tcl $(LOAD_CORNERS) constraints/func.sdc $(ECO_FLOW)/eco_cells/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/repair_rounds.sh $(ECO_DIR)/repair.tcl flow/extract.tcl $(LOAD_CORNERS) constraints/func.sdc $(ECO_FLOW)/eco_cells/eco.odb,THREADS=$(THREADS))
+
+$(ECO_FLOW)/eco_repair/eco.odb: $(ECO_FLOW)/eco_repair/inputs.sha
+	@rm -f $(@D)/round*.odb
+	$(call run,OPENROAD="$(OPENROAD)" $(ECO_DIR)/repair_rounds.sh $(ECO_FLOW)/eco_cells $(@D))
+	@grep -E "^== |^(SS|FF) setup|^No setup|^ECO" $(@D)/eco_repair.log
+
+eco-repair: $(ECO_FLOW)/eco_repair/eco.odb
+
+# Fill, netlist and parasitics
+$(ECO_FLOW)/final/inputs.sha: $(ECO_DIR)/finish.tcl flow/extract.tcl $(LOAD_CORNERS) $(ECO_FLOW)/eco_repair/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/finish.tcl flow/extract.tcl $(LOAD_CORNERS) $(ECO_FLOW)/eco_repair/eco.odb,THREADS=$(THREADS))
+
+$(ECO_FLOW)/final/final.odb: $(ECO_FLOW)/final/inputs.sha
+	$(call run,DB_IN=$(ECO_FLOW)/eco_repair/eco.odb START_CELLS=$(ECO_FLOW)/eco_cells/start_cells.txt \
+	  FILLERS=$(ECO_FLOW)/eco_cells/fillers.txt $(OPENROAD) $(ECO_DIR)/finish.tcl \
+	  && DB_IN=$(@D)/final.odb SPEF_OUT=$(@D)/final.spef $(OPENROAD) flow/extract.tcl > $(@D)/timing.rpt 2>&1)
+	@grep -E "^(SS|FF) setup|^Slew" $(@D)/timing.rpt
+
+eco-final: $(ECO_FLOW)/final/final.odb
+
+# GDS and views by the release's own rules, on the ECO's final database
+$(ECO_BUILD)/views.done: $(ECO_FLOW)/final/final.odb
+	rm -rf $(ECO_BUILD)/views $(ECO_FLOW)/final/final.gds
+	$(MAKE) --no-print-directory -o $(ECO_FLOW)/final/final.odb BUILD=$(ECO_FLOW) VIEWS=$(ECO_BUILD)/views \
+	  $(ECO_FLOW)/final/final.gds views
+	touch $@
+
+eco-views: $(ECO_BUILD)/views.done
+
+eco-bench: $(ECO_SRC)/patched
+	$(ECO_DIR)/run_bench.sh $(ECO_SRC)
+
+# A count that wraps at 0xFFFF must fail the saturation run
+eco-bench-bad: $(ECO_SRC)/patched
+	$(ECO_DIR)/run_bench.sh --bad $(ECO_SRC)
