@@ -3,7 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/checks/fanout}
-CHECK_DB=${CHECK_DB:-build/flow/detail_place/detail_place.odb}
+FLOW=${FLOW:-build/flow}
+CHECK_DB=${CHECK_DB:-$FLOW/detail_place/detail_place.odb}
 FANOUT_FUNCTION=${FANOUT_FUNCTION:-scripts/fanout_function.txt}
 mkdir -p "$OUT"
 

@@ -35,7 +35,9 @@ def main():
 
     # STALE REPORT
     for netlist in NETLISTS:
-        if os.path.isfile(netlist) and os.path.getmtime(netlist) > os.path.getmtime(REPORT):
+        if not os.path.isfile(netlist):
+            verdict(False, f"no {netlist} to date the report against")
+        if os.path.getmtime(netlist) > os.path.getmtime(REPORT):
             verdict(False, f"{netlist} is newer than the report")
 
     # LATENCY RUNS

@@ -3,10 +3,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/checks/physical}
-FLOORPLAN=${FLOORPLAN:-build/flow/floorplan/floorplan.odb}
+FLOW=${FLOW:-build/flow}
+FLOORPLAN=${FLOORPLAN:-$FLOW/floorplan/floorplan.odb}
 if [ -z "${LAYOUT:-}" ]; then
-  LAYOUT=build/flow/final/final.odb
-  [ -f "$LAYOUT" ] || LAYOUT=build/flow/detail_place/detail_place.odb
+  LAYOUT=$FLOW/final/final.odb
+  [ -f "$LAYOUT" ] || LAYOUT=$FLOW/detail_place/detail_place.odb
 fi
 mkdir -p "$OUT"
 

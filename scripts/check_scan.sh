@@ -2,7 +2,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-CHAINS=${CHAINS:-build/flow/scan_stitch/scan_chains.txt}
+FLOW=${FLOW:-build/flow}
+CHAINS=${CHAINS:-$FLOW/scan_stitch/scan_chains.txt}
+MODELS=${MODELS:-tb/models}
 OUT=${OUT:-build/checks/scan}
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$OUT"
@@ -16,16 +18,19 @@ for tool in iverilog vvp python3 openroad; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -f "$CHAINS" ] || fail "no chain list $CHAINS"
+for model in fakeregfile_128x64.v fakeregfile_64x64.v; do
+  [ -f "$MODELS/$model" ] || fail "no model $MODELS/$model"
+done
 
 # NETLIST
 # The routed netlist once the flow has one, else the stitched database's.
 if [ -n "${NETLIST:-}" ]; then
   netlist=$NETLIST
-elif [ -f build/flow/final/final.v ]; then
-  netlist=build/flow/final/final.v
+elif [ -f "$FLOW/final/final.v" ]; then
+  netlist=$FLOW/final/final.v
 else
-  database=build/flow/final/final.odb
-  [ -f "$database" ] || database=build/flow/scan_stitch/scan_stitch.odb
+  database=$FLOW/final/final.odb
+  [ -f "$database" ] || database=$FLOW/scan_stitch/scan_stitch.odb
   [ -f "$database" ] || fail "no netlist and no database"
   netlist=$OUT/netlist.v
   echo "read_db $database" > "$OUT/write_netlist.tcl"
@@ -49,7 +54,7 @@ done
 # BENCH
 python3 scripts/scan_bench.py "$CHAINS" "$netlist" "$OUT/scan_tb.sv" || exit 1
 iverilog -g2012 -o "$OUT/scan_tb.vvp" -s scan_tb "$OUT/scan_tb.sv" "$netlist" "${cells[@]}" \
-  tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v > "$OUT/compile.log" 2>&1 \
+  "$MODELS/fakeregfile_128x64.v" "$MODELS/fakeregfile_64x64.v" > "$OUT/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$OUT/compile.log" | head -20; fail "iverilog could not build the bench"; }
 timeout 1800 vvp -n "$OUT/scan_tb.vvp" > "$OUT/simulation.log" 2>&1
 status=$?

@@ -3,6 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/checks/stage_slack}
+FLOW=${FLOW:-build/flow}
+SIGNOFF=${SIGNOFF:-build/signoff/full}
 mkdir -p "$OUT"
 
 fail() {
@@ -16,23 +18,24 @@ command -v openroad > /dev/null || fail "openroad not found"
 # The routed database with sign-off's extracted SPEF at the slow corner when
 # they exist, else the placed database with estimated wires.
 if [ -z "${CHECK_DB:-}" ]; then
-  CHECK_DB=build/flow/final/final.odb
-  [ -f "$CHECK_DB" ] || CHECK_DB=build/flow/detail_place/detail_place.odb
+  CHECK_DB=$FLOW/final/final.odb
+  [ -f "$CHECK_DB" ] || CHECK_DB=$FLOW/detail_place/detail_place.odb
 fi
 [ -f "$CHECK_DB" ] || fail "no database $CHECK_DB"
 if [ -z "${CHECK_SPEF+set}" ]; then
   CHECK_SPEF=
-  if [ "$CHECK_DB" = build/flow/final/final.odb ]; then
-    spefs=(build/signoff/full/parasitics/*.spef)
-    slow=(build/signoff/full/parasitics/*[Ss][Ss]*.spef build/signoff/full/parasitics/*slow*.spef)
+  if [ "$CHECK_DB" = "$FLOW/final/final.odb" ]; then
+    spefs=("$SIGNOFF"/parasitics/*.spef)
+    slow=("$SIGNOFF"/parasitics/*[Ss][Ss]*.spef "$SIGNOFF"/parasitics/*slow*.spef)
     for file in "${slow[@]}"; do
       [ -f "$file" ] && { CHECK_SPEF=$file; break; }
     done
     [ -z "$CHECK_SPEF" ] && [ ${#spefs[@]} -eq 1 ] && [ -f "${spefs[0]}" ] && CHECK_SPEF=${spefs[0]}
-    [ -z "$CHECK_SPEF" ] && [ -f build/flow/final/final.spef ] && CHECK_SPEF=build/flow/final/final.spef
+    [ -z "$CHECK_SPEF" ] && [ -f "$FLOW/final/final.spef" ] && CHECK_SPEF=$FLOW/final/final.spef
     [ -n "$CHECK_SPEF" ] || fail "the routed database has no SPEF"
   fi
 fi
+[ -z "$CHECK_SPEF" ] || [ -f "$CHECK_SPEF" ] || fail "no parasitics $CHECK_SPEF"
 
 CHECK_DB=$CHECK_DB CHECK_SPEF=$CHECK_SPEF timeout 1200 \
   openroad -no_init -no_splash -exit -threads 2 scripts/stage_slack.tcl > "$OUT/stage_slack.log" 2>&1

@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 PAIR=${PAIR:-scripts/cfr_threshold_pair.sv}
+RTL=${RTL:-rtl}
 OUT=${OUT:-build/checks/threshold}
 mkdir -p "$OUT"
 
@@ -15,6 +16,9 @@ for tool in sby yosys yosys-smtbmc; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -f "$PAIR" ] || fail "no file $PAIR"
+for file in cfr_hb1_csa.sv cfr_rgm_monitor.sv cfr_regrowth.sv cfr_threshold.sv; do
+  [ -f "$RTL/$file" ] || fail "no file $RTL/$file"
+done
 
 # The RTL goes through read_slang, the property through Yosys' own reader, which knows $past.
 cat > "$OUT/threshold.sby" <<SBY
@@ -37,10 +41,10 @@ read_verilog -sv -formal threshold_response.sv
 prep -top threshold_response
 
 [files]
-rtl/cfr_hb1_csa.sv
-rtl/cfr_rgm_monitor.sv
-rtl/cfr_regrowth.sv
-rtl/cfr_threshold.sv
+$RTL/cfr_hb1_csa.sv
+$RTL/cfr_rgm_monitor.sv
+$RTL/cfr_regrowth.sv
+$RTL/cfr_threshold.sv
 $PAIR
 scripts/threshold_response.sv
 SBY

@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/checks/views}
 VIEWS=${VIEWS:-build/views}
-DB=${DB:-build/flow/final/final.odb}
+FLOW=${FLOW:-build/flow}
+DB=${DB:-$FLOW/final/final.odb}
 mkdir -p "$OUT"
 
 fail() {

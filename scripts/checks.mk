@@ -114,6 +114,87 @@ check-hist-gating:
 check-hist-gating-bad:
 	@BUILD=$(CURDIR)/$(CHECKS_OUT)/hist_gating_bad tb/unit/histograms/run.sh --bad
 
+# RELEASE 1.3 ECO
+# The same checks on the ECO's final netlist, database, views and sign-off
+# report, and on its patched sources. The bad cases test the scripts rather
+# than the layout, so they run on release 1.2's inputs only, under make checks;
+# the swapped scan links alone are cut again from the ECO's new chain list.
+ECO_CHECKS_OUT ?= build/checks_eco
+ECO_CHECK_SRC ?= build/peak_irq/src
+ECO_CHECK_FLOW ?= build/peak_irq/flow
+ECO_CHECK_VIEWS ?= build/peak_irq/views
+ECO_CHECK_SIGNOFF ?= build/signoff/eco
+ECO_CHECK_FINAL = $(ECO_CHECK_FLOW)/final
+
+# The ECO places its cells in release 1.2's die and has no floorplan stage of
+# its own, so the floorplan rules judge the floorplan it inherits.
+ECO_CHECK_FLOORPLAN ?= build/flow/floorplan/floorplan.odb
+
+ECO_CHECK_TARGETS := $(foreach name,$(CHECK_NAMES),check-eco-$(name)) check-eco-scan-bad
+
+.PHONY: checks-eco $(ECO_CHECK_TARGETS)
+
+checks-eco:
+	@passed=0; failed=0; \
+	for target in $(ECO_CHECK_TARGETS); do \
+	  echo "== $$target"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks-eco: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The chain list is the one the ECO wrote with its new flops in it
+check-eco-scan:
+	@OUT=$(ECO_CHECKS_OUT)/scan FLOW=$(ECO_CHECK_FLOW) NETLIST=$(ECO_CHECK_FINAL)/final.v \
+	  CHAINS=$(ECO_CHECK_FLOW)/eco_cells/scan_chains.txt MODELS=$(ECO_CHECK_SRC)/tb/models scripts/check_scan.sh
+
+check-eco-scan-bad:
+	@mkdir -p $(ECO_CHECKS_OUT)/scan_bad
+	@python3 scripts/scan_swap_case.py $(ECO_CHECK_FLOW)/eco_cells/scan_chains.txt tests/cases/checks_scan/swap.txt \
+	  $(ECO_CHECKS_OUT)/scan_bad/scan_chains.txt
+	$(call expect_refusal,OUT=$(ECO_CHECKS_OUT)/scan_bad NETLIST=$(ECO_CHECK_FINAL)/final.v CHAINS=$(ECO_CHECKS_OUT)/scan_bad/scan_chains.txt MODELS=$(ECO_CHECK_SRC)/tb/models scripts/check_scan.sh,scan swapped links in the ECO,$(ECO_CHECKS_OUT)/scan_bad/check.log,^chain 3 position 10[01] )
+
+check-eco-reset-x:
+	@OUT=$(ECO_CHECKS_OUT)/reset_x RTL=$(ECO_CHECK_SRC)/rtl MODELS=$(ECO_CHECK_SRC)/tb/models scripts/check_reset_x.sh
+
+check-eco-physical:
+	@OUT=$(ECO_CHECKS_OUT)/physical FLOW=$(ECO_CHECK_FLOW) FLOORPLAN=$(ECO_CHECK_FLOORPLAN) \
+	  LAYOUT=$(ECO_CHECK_FINAL)/final.odb scripts/check_physical.sh
+
+# The final stage's SPEF; release 1.2's differs from sign-off's slow-corner
+# one only in its date line
+check-eco-stage-slack:
+	@OUT=$(ECO_CHECKS_OUT)/stage_slack FLOW=$(ECO_CHECK_FLOW) SIGNOFF=$(ECO_CHECK_SIGNOFF) \
+	  CHECK_DB=$(ECO_CHECK_FINAL)/final.odb CHECK_SPEF=$(ECO_CHECK_FINAL)/final.spef scripts/check_stage_slack.sh
+
+# The patched copy of the threshold unit and its parents, unchanged by the ECO
+check-eco-threshold:
+	@OUT=$(ECO_CHECKS_OUT)/threshold RTL=$(ECO_CHECK_SRC)/rtl scripts/check_threshold.sh
+
+check-eco-latency-gates:
+	@REPORT=$(ECO_CHECK_SIGNOFF)/report.json NETLISTS="$(ECO_CHECK_FINAL)/final.v $(ECO_CHECK_FINAL)/final.odb" \
+	  scripts/check_latency_gates.py
+
+check-eco-views:
+	@OUT=$(ECO_CHECKS_OUT)/views FLOW=$(ECO_CHECK_FLOW) VIEWS=$(ECO_CHECK_VIEWS) DB=$(ECO_CHECK_FINAL)/final.odb \
+	  scripts/check_views.sh
+
+check-eco-liberty-flat:
+	@OUT=$(ECO_CHECKS_OUT)/liberty_flat VIEWS=$(ECO_CHECK_VIEWS) SPEF=$(ECO_CHECK_VIEWS)/cutter_cfr.spef \
+	  scripts/check_liberty_flat.sh
+
+# The ECO has no placed database ahead of its clock tree, so the rules judge
+# its final one. They were set for placement with ideal clocks, and release
+# 1.2's own final database already fails them on three histogram registers
+# (hist_s2_sel_s3 of u_post_hist0, hist_s2_sel_bank1 and rd_s1_bin[0] of
+# u_post_hist1); any other register refused points at the ECO.
+check-eco-fanout:
+	@OUT=$(ECO_CHECKS_OUT)/fanout FLOW=$(ECO_CHECK_FLOW) CHECK_DB=$(ECO_CHECK_FINAL)/final.odb \
+	  FANOUT_FUNCTION=scripts/fanout_function.txt scripts/check_fanout.sh
+
+check-eco-hist-gating:
+	@BUILD=$(CURDIR)/$(ECO_CHECKS_OUT)/hist_gating RTL=$(ECO_CHECK_SRC)/rtl tb/unit/histograms/run.sh
+
 # POWER BY UNIT AND KIND
 POWER_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_ODB ?= $(SIGNOFF_OUT)/layout/final.odb

@@ -3,6 +3,7 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit_hist}
+RTL=${RTL:-rtl}
 SEED=${SEED:-1}
 BAD=${BAD:-0}
 if [ "${1:-}" = --bad ]; then
@@ -44,7 +45,7 @@ for tool in verilator iverilog vvp sed; do
 done
 
 hist_sources() {
-  echo "rtl/cfr_clock_gate.sv rtl/cfr_hist_ram.sv $1 rtl/cfr_hist_window.sv rtl/cfr_histograms.sv $MODELS $BENCH"
+  echo "$RTL/cfr_clock_gate.sv $RTL/cfr_hist_ram.sv $1 $RTL/cfr_hist_window.sv $RTL/cfr_histograms.sv $MODELS $BENCH"
 }
 
 # BUILD
@@ -134,7 +135,7 @@ if [ "$BAD" -eq 0 ]; then
   dir=$BUILD/good
   mkdir -p "$dir"
   failed=0
-  results=$(run_all "$dir" rtl/cfr_hist.sv) || failed=1
+  results=$(run_all "$dir" "$RTL/cfr_hist.sv") || failed=1
   while read -r status test sim; do
     case $status in
       pass) echo "PASS $test ($sim)" ;;
@@ -157,9 +158,9 @@ for script in tests/cases/hist_gating_bad/*.sed; do
   mutant=$(basename "$script" .sed)
   dir=$BUILD/bad_$mutant
   mkdir -p "$dir"
-  sed -f "$script" rtl/cfr_hist.sv >"$dir/cfr_hist.sv"
-  if cmp -s rtl/cfr_hist.sv "$dir/cfr_hist.sv"; then
-    echo "FAIL bad case $mutant: $script no longer changes rtl/cfr_hist.sv"
+  sed -f "$script" "$RTL/cfr_hist.sv" >"$dir/cfr_hist.sv"
+  if cmp -s "$RTL/cfr_hist.sv" "$dir/cfr_hist.sv"; then
+    echo "FAIL bad case $mutant: $script no longer changes $RTL/cfr_hist.sv"
     failed=1
     continue
   fi
