@@ -402,13 +402,12 @@ repository that covers it. Bench runs are named by their plusargs in
        from one unbuffered net, past the fanout limit of 24 and slowing
        the reset tree under the histograms' valid gates.
      - serious
-     - A cone cell whose inputs all come from the database, and which the
-       database already holds on the same signals (buffers looked through),
-       is taken from the database instead of copied (258 of 882 cells,
-       the reset mux among them). After legalisation each new input on a
-       start net moves to the nearest net of that net's buffer tree with
-       room under the fanout limit. Repair then fixes what remains on new
-       nets.
+     - After legalisation each new input on a start net moves to the
+       nearest net of that net's buffer tree with room under the fanout
+       limit, and the copied reset mux's own output net is repaired for
+       fanout and slew by the ECO's repair rounds. Taking matching gates
+       from the database instead of copying them was tried and dropped: it
+       loaded the address decode and slowed start paths by 60 ps.
      - ECO sign-off: electrical and slack on the ECO'd database;
        ``make checks-eco`` fanout.
    * - H2

@@ -1423,10 +1423,6 @@ database in these steps.
   without a load behind their old D nets is removed, repeatedly, until none
   is dead.
 - New registers are ``SDFHx1`` scan flops, like every register of the block.
-- A cone cell whose inputs all come from the database, and which the
-  database already holds on the same signals, is taken from there rather
-  than copied. Buffers are looked through, so that the copy joins the
-  existing trees (the core reset and the address decode among them).
 - A new cell fed only from start nets starts at the mean position of its
   drivers, so that its long wire, if any, is its own output. This keeps the
   AND of ``peak`` and ``peak_valid`` beside the monitor's flops. Every other
@@ -1437,7 +1433,11 @@ database in these steps.
   goes back where no new cell stands, and the remaining gaps take new fill.
   The stage stops if a start cell has moved. Each new input on a start net
   then moves to the nearest net of that net's buffer tree that has room
-  under the fanout limit of 24.
+  under the fanout limit of 24. Every cone cell is copied, the reset bypass
+  mux too, so no start gate takes new loads. Taking matching gates from the
+  database instead (258 of the 882) loaded the address decode and slowed
+  the configuration writes by 60 ps, a start path that the ECO may not
+  mend.
 - Each new flop is clocked from the nearest leaf of the ungated ``clk`` tree
   (the tree of ``u_regs.irq_reg``), at most two new flops on a leaf, so that
   no leaf grows by more than two sinks over the 22 of the tree builder.
@@ -1451,8 +1451,10 @@ database in these steps.
   lost a pin are routed again (global route in incremental mode, then
   detailed route) on the flow's own layers, M2 to M7 for signals. All other
   wires, the power grid and the supply layers M8 and M9 stay as they are.
-- The routed result is extracted, and setup and hold are repaired on the
-  new and changed paths only. A repair that touches a start cell stops the
+- The routed result is extracted, and slew, capacitance, fanout and hold
+  are repaired. Only new and changed paths miss, so the repair lands on
+  them; there is no setup repair, since a start path could only be mended
+  on start cells. A repair that resizes or removes a start cell stops the
   stage. The new paths are short: the counters are 16-bit increments and
   the read mux adds two addresses to a mux that already met timing.
 

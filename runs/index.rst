@@ -221,3 +221,33 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 57,586, 52.92% at the floorplan
      - ``route_15.rst``
+   * - eco_01
+     - 672f001 (scripts uncommitted)
+     - release 1.3 ECO trial: cone copy routed clean; flow's extraction -49.1 ps at HB2 from scan links on start registers
+     - -49.1
+     - -378.5
+     - -4.2
+     - 0
+     - 0
+     - +920, -240
+     - ``eco_01.rst``
+   * - eco_02, eco_03
+     - 42eb74d (scripts uncommitted)
+     - ECO stage stopped: DRT-0222 (edits before the incremental route), then signal 11 in the incremental route (nets destroyed while tracked)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_01.rst``
+   * - eco_04
+     - 25eae18
+     - ECO routed clean; reused decode gates slowed start paths, -60.1 ps in the flow's extraction; repair stopped on ODB-0370
+     - -60.1
+     - -2,846
+     - -26.3
+     - 0
+     - 0
+     - +662, -230
+     - ``eco_01.rst``

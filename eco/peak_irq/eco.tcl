@@ -236,99 +236,9 @@ dict for {net value} $boundary {
   }
 }
 
-# SHARED LOGIC
-# A cone cell whose inputs all come from the database, and which the
-# database already holds on the same signals, is taken from there. Buffers
-# are looked through, so that the copy joins the existing trees (the core
-# reset, the address decode) instead of loading their roots.
-proc root_net {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set up "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set up [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    if {$up eq "NULL"} {
-      return $net
-    }
-    set net $up
-  }
-  return $net
-}
-proc function_of {master} {
-  regsub {x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-set logic_of [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[is_sequential $master] || [[$inst getMaster] isBlock] || [regexp {^(BUF|HB|TIE|FILL|TAP|DECAP)} $master]} continue
-  set key [list [function_of $master]]
-  set output "NULL"
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$iterm isOutputSignal]} {
-      set output $net
-      incr outputs
-    } else {
-      lappend key "[[$iterm getMTerm] getName]=[[root_net $net] getName]"
-    }
-  }
-  if {$outputs == 1} {
-    dict set logic_of [lsort $key] $output
-  }
-}
-
-set decided [dict create]
-set reused 0
-set progress 1
-while {$progress} {
-  set progress 0
-  dict for {name unused} $cone {
-    if {[dict exists $decided $name]} continue
-    lassign [dict get $cells $name] master pins
-    set lib_master [$db findMaster $master]
-    set key [list [function_of $master]]
-    set state known
-    set output ""
-    dict for {pin net} $pins {
-      set net [resolve $net]
-      if {[[$lib_master findMTerm $pin] getIoType] eq "OUTPUT"} {
-        set output $net
-        continue
-      }
-      if {[dict exists $new_net $net]} {
-        lappend key "$pin=[[root_net [dict get $new_net $net]] getName]"
-      } elseif {[dict exists $cone [lindex [dict get $driver $net] 0]] && [dict exists $decided [lindex [dict get $driver $net] 0]]} {
-        set state create
-      } elseif {[regexp {^1'} $net]} {
-        set state create
-      } else {
-        set state waiting
-        break
-      }
-    }
-    if {$state eq "waiting"} continue
-    set progress 1
-    set key [lsort $key]
-    if {$state eq "known" && [dict exists $logic_of $key]} {
-      dict set decided $name reuse
-      dict set new_net $output [dict get $logic_of $key]
-      incr reused
-    } else {
-      dict set decided $name create
-    }
-  }
-}
-puts "Cone cells found in the database: $reused"
-
 # Combinational cells of the cones
 set cell_count 0
 dict for {name unused} $cone {
-  if {[dict get $decided $name] eq "reuse"} continue
   lassign [dict get $cells $name] master pins
   set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_[incr cell_count]]
   dict set instances $name $inst
@@ -685,6 +595,21 @@ if {$moved} {
 # A new input on a start net moves to the net of that net's buffer tree
 # whose driver is nearest, where the net has room under the fanout limit.
 # The roots of the reset, scan enable and decode trees then keep their load.
+proc root_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set up "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set up [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$up eq "NULL"} {
+      return $net
+    }
+    set net $up
+  }
+  return $net
+}
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {

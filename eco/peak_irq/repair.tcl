@@ -52,31 +52,16 @@ if {![violated]} {
 }
 
 # REPAIR
-# Start cells are held as they are, so repair works on the change alone
-foreach name [dict keys $start_cells] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+# No setup repair: the new paths have slack, and a start path that the
+# change slowed could only be mended on start cells, which stay as they are.
 repair_design -verbose
-if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] max] < 0} {
-  repair_timing -setup -repair_tns 100 -verbose
-}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
-
-foreach name [dict keys $start_cells] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 0
-  }
-}
 
 # A repair may touch only new cells and the nets of the change
 set touched_start 0

@@ -145,6 +145,32 @@ Open and known weaknesses:
 - the register files have no layout, and the chip must merge theirs into
   the GDS.
 
+## Release 1.3, in progress
+
+Release 1.3 adds peak interrupts (`IRQ_STATUS` [4:3]) and saturating peak
+counts per path (`PEAK_COUNT0` at 0x038, `PEAK_COUNT1` at 0x058), with `ID`
+0xCF02, as a functional ECO on release 1.2's routed database
+(`doc/interface.rst`, Peak events; `doc/plan.rst`, Release 1.3 ECO). The
+frozen RTL, bench, cases, constraints and flow stay as they are, and `make`
+still builds and signs off release 1.2. The ECO lives in `eco/peak_irq/`:
+
+- `rtl.patch` and `tests.patch`, which `make eco-src` applies to a copy of
+  the sources in `build/peak_irq/src`;
+- `eco.tcl` (cone copy, sweep, placement with every start cell locked,
+  clock leaves, scan chain heads, incremental route), `repair.tcl` with
+  `repair_rounds.sh`, and `finish.tcl` (fill), run by `make eco-final`;
+  `make eco-views` writes the hand-off views of the ECO'd block;
+- `run_bench.sh`: the patched bench, 12 frozen and 7 new runs, in CI as
+  `make ci-eco`; `make eco-bench-bad` shows the saturation run failing on a
+  count that wraps;
+- `signoff/cutter_cfr_eco.toml`, the ECO's sign-off configuration, with the
+  locked limits, a `[frozen]` table and the ECO's goals; `make signoff` runs
+  release 1.2, the ECO, both sign-offs, `make checks` and `make checks-eco`.
+
+The hand-off is meant to be the ECO'd block once it is signed off. Until
+then release 1.2 (below) is the signed-off hand-off, and the targets table
+above gives its figures. The state of the ECO is in `runs/eco_01.rst`.
+
 ## Release 1.2
 
 Release 1.2 is commit e7e28cc (tag `v1.2`), built and signed off by run
