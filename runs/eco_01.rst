@@ -55,9 +55,19 @@ before any ECO run had ended, and are not moved.
 eco_05
 ------
 
-eco_05 (commit of this record) was the last run of the session. Its
-figures are in the table below as far as it got; what it did not reach is
-listed under Open.
+eco_05 ran ``make eco-final THREADS=8`` on commit 25eae18 with the scripts
+of 4b4b058, from 14:47 UTC. The stage copied all 882 cone cells and the 38
+flops, swept 240 dead gates and moved 69 new inputs onto nearer nets of
+their buffer trees, and the incremental route took far longer
+than in eco_04: 4,999 violations after the first pass against 892, 236
+after 40 minutes, and 2 shorts (one on M2, one on M3) from the 33rd
+optimisation pass on, still being worked at the 45th pass at 15:56. The run
+was stopped with the session, before the repair, fill, views or sign-off.
+
+The likely cause is the density of new cells in the register block: 920
+cells legalised within 6.3 um of their start places, among the block's own,
+with the copied read mux's 18 output cones and the decode they repeat. That
+has not been checked against the congestion map yet.
 
 Open
 ----

@@ -251,3 +251,13 @@ and placed cells with utilisation for the routed ones.
      - 0
      - +662, -230
      - ``eco_01.rst``
+   * - eco_05
+     - 4b4b058
+     - ECO stage: every cone cell copied; detailed route stalled at 2 shorts after 45 passes and was stopped with the session
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - +920, -240
+     - ``eco_01.rst``

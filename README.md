@@ -171,6 +171,27 @@ The hand-off is meant to be the ECO'd block once it is signed off. Until
 then release 1.2 (below) is the signed-off hand-off, and the targets table
 above gives its figures. The state of the ECO is in `runs/eco_01.rst`.
 
+Open for release 1.3:
+
+- no ECO run has reached fill and sign-off yet: eco_01 and eco_04 routed
+  clean but slowed start paths (scan links on start registers, then gates
+  reused from the database), and eco_05, with those fixed, was still in
+  detailed routing with 2 shorts after 45 passes when the session ended;
+- so `signoff run signoff/cutter_cfr_eco.toml`, its `[frozen]` table and
+  goals, `make checks-eco` beyond the three checks on the patched sources
+  (threshold, reset-X, histogram gating, which pass), the ECO's views and
+  the LEF comparison, its DRC draws (default and seeds 2 to 11), the
+  release run and the `v1.3` tag are all still to do;
+- the bound on `nets_rerouted` (1,550) is below its own worst case (review
+  row H4), and eco_01 routed 1,577 nets again; a miss goes to
+  `signoff/pending` with its figure;
+- the ECO's fanout check reads the final database, on which release 1.2
+  already fails three histogram registers, because its rules were set on
+  the placed database;
+- coverage and mutants of the patched RTL have not been run; the patched
+  bench (19 runs) passes on the patched RTL in CI, which took about 23
+  minutes at 4b4b058 with the new step, over its 20-minute aim.
+
 ## Release 1.2
 
 Release 1.2 is commit e7e28cc (tag `v1.2`), built and signed off by run
