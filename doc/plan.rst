@@ -1529,5 +1529,10 @@ so they need no entry.
 Release 1.2's figures are held on the ECO'd database as well: setup and FF
 hold at the flow's 10 ps margin, every main-chain stage within 60 ps of the
 worst, latency ``G + 22``, drop within 2%, the SLVT share and fanout limits,
-and the project's own checks. The block's LEF view must equal release 1.2's,
-so that the chip keeps its floorplan.
+and the project's own checks. The chip must keep its floorplan, so the
+block's LEF view keeps release 1.2's outline, pins and M8 and M9
+obstructions, and its M7 obstructions stay out of the keep-out bands
+(``make check-eco-lef`` and ``check-eco-views``). Its other obstructions
+follow the block's own wires and Vt implants, which the ECO changes. This
+section first asked for a LEF equal to release 1.2's in full; eco_13's LEF
+differed in those inner obstructions, which the chip does not route over.

@@ -130,7 +130,7 @@ ECO_CHECK_FINAL = $(ECO_CHECK_FLOW)/final
 # its own, so the floorplan rules judge the floorplan it inherits.
 ECO_CHECK_FLOORPLAN ?= build/flow/floorplan/floorplan.odb
 
-ECO_CHECK_TARGETS := $(foreach name,$(CHECK_NAMES),check-eco-$(name)) check-eco-scan-bad check-eco-except check-eco-except-bad
+ECO_CHECK_TARGETS := $(foreach name,$(CHECK_NAMES),check-eco-$(name)) check-eco-scan-bad check-eco-except check-eco-except-bad check-eco-lef check-eco-lef-bad
 
 .PHONY: checks-eco $(ECO_CHECK_TARGETS)
 
@@ -205,6 +205,15 @@ check-eco-except-bad:
 	@mkdir -p $(ECO_CHECKS_OUT)/except_bad
 	@cat $(ECO_CHECK_FLOW)/eco_cells/removed_cells.txt tests/cases/checks_except/extra_removed.txt > $(ECO_CHECKS_OUT)/except_bad/removed_cells.txt
 	$(call expect_refusal,python3 eco/peak_irq/frozen_except.py check $(ECO_CHECKS_OUT)/except_bad/removed_cells.txt signoff/cutter_cfr_eco.toml,frozen except with an unlisted removal,$(ECO_CHECKS_OUT)/except_bad/check.log,1 removed cells not listed)
+
+# The chip keeps release 1.2's floorplan: the ECO'd block's LEF has its
+# header, pins and supply-layer obstructions; the bad case moves a pin
+check-eco-lef:
+	@python3 scripts/lef_match.py $(VIEWS)/cutter_cfr.lef $(ECO_CHECK_VIEWS)/cutter_cfr.lef
+
+check-eco-lef-bad:
+	@python3 scripts/views_bad_case.py $(ECO_CHECK_VIEWS) tests/cases/checks_views/edits.txt $(ECO_CHECKS_OUT)/lef_bad/views
+	$(call expect_refusal,python3 scripts/lef_match.py $(VIEWS)/cutter_cfr.lef $(ECO_CHECKS_OUT)/lef_bad/views/cutter_cfr.lef,lef match moved pin,$(ECO_CHECKS_OUT)/lef_bad/check.log,^FAIL lef match: pin dac_valid differs)
 
 check-eco-hist-gating:
 	@BUILD=$(CURDIR)/$(ECO_CHECKS_OUT)/hist_gating RTL=$(ECO_CHECK_SRC)/rtl tb/unit/histograms/run.sh
