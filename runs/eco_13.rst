@@ -115,17 +115,5 @@ ECO restarted from the stage as eco_14.
 eco_14
 ------
 
-``make eco-views THREADS=8`` on commit e31703e, from the ECO stage, on the
-same rebuilt release. The stage moved new inputs only along the start's own
-buffer trees and gave 1,590 nets new guides (21 more than eco_13, the nets
-that the broken walk had folded into buffers' own outputs); its database
-passed sign-off's ``structure`` and ``equiv``. The route stopped once on
-the same DRT-1231 and routed clean in its fresh session.
-
-Repair round 1 read SS setup -349.1 ps (TNS -7,526 ps) and FF hold
--35.1 ps. Sizing (167 resizes) and four isolation passes (6 buffers) left
--6.6 ps on a start path; one flavour pass swapped 110 start cells and took
-SS setup to +10.1 ps, and 34 hold buffers took FF hold to +10.0 ps (198
-nets rerouted). Round 2 read SS setup +10.1 ps and FF hold +9.1 ps, so
-hold alone was repaired there. The run was in its second round when this
-record was written; fill, views, sign-off and the DRC draws are to come.
+The same run from the fixed stage is eco_14, recorded in
+``runs/eco_14.rst``.

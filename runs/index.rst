@@ -333,11 +333,11 @@ and placed cells with utilisation for the routed ones.
      - ``eco_13.rst``
    * - eco_14
      - e31703e
-     - eco_13 from the fixed ECO stage (structure and equiv pass on its database); first repair round +10.1 ps at SS with 110 start cells in a faster flavour; in its second round when recorded
+     - eco_13 from the fixed ECO stage, through three repair rounds, fill, GDS and views; ECO sign-off OPEN, 28 checks passed, with nets_rerouted (2,130 against 1,550) the one open goal
      - +10.1
      - 0
-     - +9.1
+     - +10.0
      - 0
      - 0
-     - +920 (+40 repair), -240
-     - ``eco_13.rst``
+     - +920 (+41 repair), -240
+     - ``eco_14.rst``
