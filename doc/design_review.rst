@@ -429,7 +429,9 @@ repository that covers it. Bench runs are named by their plusargs in
      - At most two new flops per leaf, as before. The risk is measured,
        not removed: sign-off's FF hold on the ECO'd database is compared
        with release 1.2's, and any start path below the margin is listed.
-     - ECO sign-off slack at FF; runs/ record of the ECO.
+     - ECO sign-off slack at FF; runs/ record of the ECO. In eco_14 it
+       read +10.001 ps against release 1.2's +9.991 ps, with no start path
+       below the margin.
    * - H4
      - The bound on ``nets_rerouted`` (1,550) is below its own worst case:
        232 hold-buffer nets alone exceed the 226 allowed together with the
@@ -438,7 +440,8 @@ repository that covers it. Bench runs are named by their plusargs in
      - The bounds stay as written before the first ECO run. If a bound is
        missed, the item goes to ``signoff/pending`` with its figure and
        this cause.
-     - ECO sign-off goals.
+     - ECO sign-off goals. eco_14 measured 2,130 and the item is listed in
+       ``signoff/pending`` (``runs/eco_14.rst``).
    * - H5
      - The start place of cells whose pins all go to other new cells was
        undefined, and the AND of ``peak`` and ``peak_valid`` could be

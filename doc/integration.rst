@@ -492,8 +492,13 @@ With the clock-to-output taken at each load, the outputs now read within
 0.4 ps either way, against 1.69 ps pessimistic on ``dac_*`` in route_12.
 ``apb_irq`` at SS stays 1.94 ps pessimistic. Its model is within 0.03 ps
 of the block at every load (``make check-views``), so the difference comes
-from the flat run's own timing of that path into the top's net, whose
-cause was not traced.
+from the block's own port timing. There the path's NOR2 of the APB reset
+synchroniser and ``test_mode`` takes its output slew from the ``test_mode``
+input, which case analysis holds at 0 (28.5 ps at its output against
+17.9 ps in the flat run, on the ECO'd block), and the AO21 after it is
+slower by that much. The ECO adds two loads to ``test_mode``, and its
+model reads 3.18 ps pessimistic, over the check's bound, which
+``signoff/pending`` lists. The model errs on the safe side for setup.
 
 The max column gives the difference of largest size with its sign.
 ``apb_penable`` and ``apb_paddr[1:0]`` are not read and have no timing in

@@ -121,7 +121,7 @@ nothing to compare yet.
 The ``frozen`` check counted 961 cells added, 240 removed, 110 resized (the
 flavour swaps), none moved and 2,130 nets rerouted. The DEFs that it
 compared hold 961 new nets, 240 nets of removed cells and 934 start nets
-with new wires. 693 of those 934 were given guides by the stage or
+with new wires (2,135 by this count of the DEFs' net sections). 693 of those 934 were given guides by the stage or
 rerouted by repair; the other 241 were rerouted by the detailed router,
 145 of them on a start cell in a faster flavour. The stage's own guides
 (1,590) already exceed the bound, which review row H4 had found short.
@@ -153,3 +153,102 @@ Seeds 2 to 11 each ran ``signoff run signoff/cutter_cfr_eco.toml --only drc
    * - Seed
      - Result
      - Markers not judged
+   * - 2
+     - PASS
+     - 39,886 in 15 rules
+   * - 3
+     - PASS
+     - 39,745 in 15 rules
+   * - 4
+     - PASS
+     - 41,025 in 15 rules
+   * - 5
+     - PASS
+     - 39,920 in 15 rules
+   * - 6
+     - PASS
+     - 41,563 in 15 rules
+   * - 7
+     - PASS
+     - 39,883 in 15 rules
+   * - 8
+     - PASS
+     - 41,117 in 15 rules
+   * - 9
+     - PASS
+     - 41,899 in 16 rules
+   * - 10
+     - PASS
+     - 41,026 in 16 rules
+   * - 11
+     - PASS
+     - 42,460 in 15 rules
+
+``scripts/drc_windows.py`` listed the windows of the default draw and of
+seeds 3 to 6, 8 and 10, 146 of the die's 216 windows between them. In seeds 2,
+7, 9 and 11 it stopped on one window each whose centre it read near
+x = 96.4 um, beside the register files, off the 9.45 um grid by more than a
+quarter pitch, so those draws are not listed. The script reads a window's
+centre from its wires and vias, which are few over the macro row.
+
+Project checks
+--------------
+
+``make checks-eco`` on this build gave 13 of 15:
+
+.. code-block:: text
+
+    PASS scan shift: 1705 shifts, 35902 compares, no mismatch
+    PASS slvt_share: 161 of 58307 standard cells are SLVT (macros, taps, fillers and decaps left out), 0.28%, at most 25%
+    PASS stage slack: 22 stages within 30.9 ps of the worst, 10.1 ps, at most 60 ps allowed
+    PASS threshold response: a peak at either HB2 output tightens its threshold exactly 4 cycles later, at most 8 allowed; ...
+    FAIL latency gates: no gatesim item final/test=latency,offset=0; no gatesim item final/test=latency,offset=3
+    PASS views: Liberty within 2.0 ps of the block at the ports at SS and FF, LEF pins as planned
+    FAIL liberty flat ss setup: capture_apb_irq (apb_irq) setup slack model 9583.81 flat 9586.99, pessimistic by 3.18 ps, bound 2.50 ps
+    PASS lef match: header, 252 pins and the M8 and M9 obstructions equal release 1.2's; obstructions differ on LVTN, LVTP, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
+    checks-eco: 13 passed, 2 failed
+
+The latency check looked for release 1.2's run names, where the patched
+bench's runs end in ``,cases=``. It now takes the run names from
+``LATENCY_RUNS``, which ``check-eco-latency-gates`` sets, and passed alone
+on the same report (both latency runs pass in gatesim on the final
+netlist). Its bad case in ``make checks`` is still refused.
+
+The Liberty check against flat timing fails at SS on ``apb_irq``, the
+nearest register to its bound in release 1.2 too (1.94 ps). The path runs
+from the APB reset synchroniser through a NOR2 with ``test_mode``, an AO21
+and an AND2 to the output buffer. The block's own port timing, from which
+the model's arcs come, reads 28.5 ps of slew at the NOR2's output where the
+flat run reads 17.9 ps, with the same load and the same slew on the
+synchroniser's input; the other input is ``test_mode``, held at 0 by case
+analysis, whose edge (64.7 ps at SS) sets the output slew in the block's
+session. The ECO adds two loads to ``test_mode`` (7 against 5), so the
+model's clock-to-output grew 1.6 ps while flat timing grew 0.35 ps. The
+model is pessimistic, the safe side for setup. The check's bound stands,
+and the miss is listed in ``signoff/pending``.
+
+The LEF comparison is new (``make check-eco-lef``, with a moved-pin bad
+case). The specification first asked for a LEF equal to release 1.2's. The
+ECO's LEF has the same header, pins and M8 and M9 obstructions, and its M7
+obstructions stay out of the bands (38 rectangles in release 1.2, 101
+here, all between the bands); the obstructions on M2 to M6 and the Vt
+implant layers follow the new wires and flavours.
+
+Power with every histogram counting
+-----------------------------------
+
+``signoff run signoff/cutter_cfr_eco.toml --only power -D
+power_run=test=histogram,cases=`` read 69.084 mW, against 68.9 mW for
+release 1.2's histogram run (route_14). The goal of 70 mW is set on the
+bench's workload, which reads 47.07 mW.
+
+Open
+----
+
+- ``nets_rerouted`` (2,130 against 1,550) keeps the ECO at SIGNOFF OPEN.
+  The new cells' 920 nets, the removed cells' 240 and the 351 start nets
+  that feed the new cones come to 1,511 before clock leaves, chain links
+  and repair buffers.
+- ``check-eco-liberty-flat`` fails on ``apb_irq`` (3.18 ps pessimistic).
+- ``signoff run --release`` was not run on the ECO, since the open goal
+  bars it.

@@ -6,7 +6,8 @@ import sys
 REPORT = os.environ.get("REPORT", "build/signoff/full/report.json")
 # Layout files the report must be newer than
 NETLISTS = os.environ.get("NETLISTS", "build/flow/final/final.v build/flow/final/final.odb").split()
-RUNS = ["test=latency,offset=0", "test=latency,offset=3"]
+# The patched bench of the ECO names its runs with their case lists
+RUNS = os.environ.get("LATENCY_RUNS", "test=latency,offset=0 test=latency,offset=3").split()
 
 
 def verdict(ok, text):

@@ -173,7 +173,7 @@ check-eco-threshold:
 
 check-eco-latency-gates:
 	@REPORT=$(ECO_CHECK_SIGNOFF)/report.json NETLISTS="$(ECO_CHECK_FINAL)/final.v $(ECO_CHECK_FINAL)/final.odb" \
-	  scripts/check_latency_gates.py
+	  LATENCY_RUNS="test=latency,offset=0,cases= test=latency,offset=3,cases=" scripts/check_latency_gates.py
 
 check-eco-views:
 	@OUT=$(ECO_CHECKS_OUT)/views FLOW=$(ECO_CHECK_FLOW) VIEWS=$(ECO_CHECK_VIEWS) DB=$(ECO_CHECK_FINAL)/final.odb \

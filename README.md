@@ -146,7 +146,7 @@ Open and known weaknesses:
 - the register files have no layout, and the chip must merge theirs into
   the GDS.
 
-## Release 1.3, in progress
+## Release 1.3, not signed off
 
 Release 1.3 adds peak interrupts (`IRQ_STATUS` [4:3]) and saturating peak
 counts per path (`PEAK_COUNT0` at 0x038, `PEAK_COUNT1` at 0x058), with `ID`
@@ -173,70 +173,89 @@ still builds and signs off release 1.2. The ECO lives in `eco/peak_irq/`:
   locked limits, a `[frozen]` table and the ECO's goals; `make signoff` runs
   release 1.2, the ECO, both sign-offs, `make checks` and `make checks-eco`.
 
-The hand-off is meant to be the ECO'd block once it is signed off. Until
-then release 1.2 (below) is the signed-off hand-off, and the targets table
-above gives its figures. The ECO's runs are in `runs/eco_01.rst`,
-`runs/eco_06.rst` and `runs/eco_13.rst`.
+Run eco_14 (the ECO scripts of commit e31703e, on release 1.2 rebuilt from
+synthesis, 2026-12-24) took the ECO to GDS and views. Its sign-off,
+`signoff run signoff/cutter_cfr_eco.toml`, ended in **SIGNOFF OPEN**: 28
+checks passed and one goal of the ECO's own, `nets_rerouted`, is open in
+`signoff/pending`. Release 1.3 is therefore not signed off. Its views
+(`make eco-views`, in `build/peak_irq/views`) are the hand-off for a chip
+that needs the peak interrupts and counts; release 1.2 (below) stays the
+last signed-off hand-off, and the targets table above gives its figures.
+The ECO's runs are in `runs/eco_01.rst`, `runs/eco_06.rst`,
+`runs/eco_13.rst` and `runs/eco_14.rst`.
 
-Done for release 1.3 (figures from commits 2ba19fe to e31703e):
+| Figure (sign-off unless named) | Release 1.2 (rebuilt) | Release 1.3 (eco_14) |
+|---|---|---|
+| Setup slack at SS | +10.095 ps | +10.098 ps |
+| Hold slack at FF | +9.991 ps | +10.001 ps |
+| Power, bench's workload (goal 70 mW) | 46.93 mW | 47.07 mW |
+| Power, histogram run | 68.9 mW (route_14) | 69.08 mW |
+| Cells moved, added, removed, resized | | 0, 961 (bound 1,152), 240 (bound 882), 110 |
+| Nets rerouted (bound 1,550) | | 2,130, open |
+| Main-chain stages, `make checks-eco` | 22 within 30.6 ps of the worst | 22 within 30.9 ps of the worst |
+| SLVT share, `make checks-eco` | 0.10% | 0.28% (161 of 58,307) |
+| DRC | default draw | default draw and seeds 2 to 11, every draw passed |
 
-- sign-off's design, bench, coverage and mutants groups pass on the
-  patched sources (`signoff run signoff/cutter_cfr_eco.toml --only
-  design,bench,mutants,coverage`, 12 runs); mutants caught 30 of 30 over all
-  modules and 19 of 20 in control, the survivor being release 1.2's APB
-  hold register (below); a survivor of the first draw, the core reset of
-  path 1's stage-3 valid flag, is now caught by a one-edge reset in test
-  mode (`doc/verification.rst`);
-- release 1.2 rebuilt from synthesis on a new machine (eco_13's start)
-  signs off again with every recorded figure equal to route_15's
-  (`record` 18 of 18) and `make checks` 20 of 20;
-- the ECO routes clean (eco_07 in 5 passes; since eco_09 after one fresh
-  start on a DRT-1231 at a start scan input), and eco_13 went through three
-  repair rounds, fill, GDS and views with the flow's extraction reading SS
-  setup +10.1 ps and FF hold +10.0 ps, the flow's margins: the copies are
-  sized with every start cell held, new loads leave failing start nets
-  behind buffers, and the start logic cells on a path that the change
-  slowed take the faster flavour of their footprint (77 cells in eco_13,
-  110 after eco_14's first round), so no start cell moves and no start
-  wire is rerouted;
-- on eco_13 sign-off's `frozen` check passed 9 of 9 items with the clock
-  tree kept and a generated `except` list (240 swept gates, 38 new clock
-  sinks), and `slack`, `electrical`, `corners`, `crossings` and `lvs`
-  passed; but see the first open item.
+Done for release 1.3 (figures from eco_14; scripts of commit e31703e,
+checks of the commits after it):
+
+- sign-off of the ECO: lock, size, structure, design, placement, grid,
+  `frozen` (9 of 9 items: ports, pins, pin order, outline, placement,
+  clock tree, M8 and M9, with the generated `except` list), parasitics,
+  equiv, electrical, slack (45 of 45), corners, crossings, lvs,
+  exceptions, constrained, clocks, sdc, routing, bench, macros, coverage,
+  rtl, power, ir, gatesim, drc and mutants passed; the one mutant that
+  survives is release 1.2's APB hold register;
+- the ECO's goals `cells_moved`, `cells_added`, `cells_removed` and
+  `power_mw` are met, and its 18 main figures are recorded in
+  `runs/signoff.csv` under `cutter_cfr_eco`;
+- the start cells on paths that the change slowed take the faster flavour
+  of their footprint (99 RVT to LVT, 11 LVT to SLVT); by sign-off's power
+  table they cost 0.002 mW, and the whole ECO 0.14 mW;
+- `make checks-eco` passes 14 of its 15 targets (12 checks and 3 bad
+  cases, each refused): scan flush through all 16 chains, four-state
+  reset, floorplan and physical rules, stage slack, threshold response,
+  latency on the final netlist, views, fanout, gated clocks, the `except`
+  list and the LEF; the ECO'd LEF keeps release 1.2's outline, 252 pins
+  and M8 and M9 obstructions (`make check-eco-lef`, new), and its M7
+  bands are open. The latency target first failed on the patched bench's
+  run names and passed alone once it read them;
+- sign-off's DRC passed on its default draw and on seeds 2 to 11, drawn
+  one run each; the default draw and seeds 3 to 6, 8 and 10 covered 146 of
+  the die's 216 windows between them (`runs/eco_14.rst`).
 
 Open for release 1.3:
 
-- eco_13's netlist is wrong: its `structure` and `equiv` checks failed on 21
-  copied buffers whose inputs the stage had joined to their own outputs (62
-  registers' next states differ). The stage is fixed (e31703e), and its new
-  database passes `structure` and `equiv`; eco_14, the same run from the
-  fixed stage, read SS setup +10.1 ps after its first repair round (110
-  start cells in a faster flavour) and was in its second round when this
-  was written, so no ECO run has a full sign-off yet;
-- so `signoff run signoff/cutter_cfr_eco.toml` in full, `make checks-eco`
-  beyond the checks on the patched sources (threshold, reset-X, histogram
-  gating, which pass) and the generated `except` list, the LEF comparison,
-  the DRC draws (default and seeds 2 to 11, whose windows
-  `scripts/drc_windows.py` lists), the release run and the `v1.3` tag are
-  still to do;
-- the bound on `nets_rerouted` (1,550) is below its own worst case (review
-  row H4). Sign-off counted 1,919 rerouted nets on eco_13's routed database
-  before repair, since the detailed router also reroutes neighbours of the
-  1,569 nets the stage gave guides; the miss goes to `signoff/pending` with
-  this cause once a full run has measured it, and keeps the ECO at SIGNOFF
-  OPEN rather than PASS;
-- the faster flavours undo power recovery on about 100 start cells; their
-  power cost is not measured yet;
+- `nets_rerouted` measured 2,130 against the bound of 1,550 that the
+  specification set before the first ECO run (review row H4), listed in
+  `signoff/pending`. The 920 new cells' nets, the 240 removed cells' nets
+  and the 351 start nets that feed the new cones come to 1,511, which
+  leaves 39 nets of the bound for the clock leaves (at least 19 for 38
+  flops at two a leaf), the 15 chain links and every repair buffer, where
+  eco_14's repair added 41 cells. Of the 934 start nets with new wires in
+  the compared DEFs, 241 were rerouted by the detailed router without new
+  guides, 145 of them on a start cell in a faster flavour;
+- `make check-eco-liberty-flat` fails: the ECO'd SS model of `apb_irq`
+  reads 3.18 ps pessimistic against flat timing, over the 2.5 ps bound
+  (1.94 ps in release 1.2); the cause, a slew that the block's own port
+  timing takes from the constant `test_mode` input, is in
+  `doc/integration.rst`, and the row is in `signoff/pending`;
+- `scripts/drc_windows.py` cannot place one window a draw in seeds 2, 7, 9
+  and 11 (a centre near x = 96.4 um, by the register files, off the grid by
+  more than a quarter pitch), so those draws' windows are not listed;
+- no second ECO run was made from the same start, so byte-for-byte
+  repetition of the ECO is not shown; `signoff run --release` was not run
+  on the ECO, since the open goal bars it;
 - the ECO's fanout check judges only the registers that the ECO changes or
   adds; the start registers, which the ECO may not clone, are tabled with
   status `start`. On release 1.2's final database it passes (106 registers
   over 24 sinks, 27 pay to clone, all cloned or listed), where judging every
   register fails three histogram registers, because the rules were set on
   the placed database;
-- CI passed 6 of 6 steps on a clean clone of e31703e with an empty HOME,
-  in 53 minutes beside an ECO run at 8 threads (23 minutes at 4b4b058, also
-  beside an ECO run), over its 20-minute aim; most of the excess was the
-  patched bench's Verilator build on a loaded machine.
+- CI passed 6 of 6 steps on a clean clone of ee5cddf with an empty HOME in
+  63 minutes, beside the ECO's repair and sign-off runs, over its 20-minute
+  aim; most of the excess was the patched bench's Verilator build on a
+  loaded machine.
 
 ## Release 1.2
 
