@@ -121,10 +121,12 @@ nothing to compare yet.
 The ``frozen`` check counted 961 cells added, 240 removed, 110 resized (the
 flavour swaps), none moved and 2,130 nets rerouted. The DEFs that it
 compared hold 961 new nets, 240 nets of removed cells and 934 start nets
-with new wires (2,135 by this count of the DEFs' net sections). 693 of those 934 were given guides by the stage or
-rerouted by repair; the other 241 were rerouted by the detailed router,
-145 of them on a start cell in a faster flavour. The stage's own guides
-(1,590) already exceed the bound, which review row H4 had found short.
+with new wires (2,135 by this count of the DEFs' net sections). 693 of
+those 934 were given guides by the stage or rerouted by repair; the other
+241 were rerouted by the detailed router, 145 of them on a start cell in a
+faster flavour, although the repair leaves a swapped cell's wires in
+place. The stage's own guides (1,590) already exceed the bound, which
+review row H4 had found short. The signal wire grew by 18,583 um (8.2%).
 
 The 110 faster flavours cost 0.002 mW of the workload's power: the same
 cells draw 0.0017 mW in release 1.2's sign-off power table and 0.0037 mW
@@ -212,7 +214,9 @@ The latency check looked for release 1.2's run names, where the patched
 bench's runs end in ``,cases=``. It now takes the run names from
 ``LATENCY_RUNS``, which ``check-eco-latency-gates`` sets, and passed alone
 on the same report (both latency runs pass in gatesim on the final
-netlist). Its bad case in ``make checks`` is still refused.
+netlist). Its bad case in ``make checks`` is still refused. A second
+full ``make checks-eco`` at commit 864283f gave 14 of 15, with only the
+Liberty check below failing.
 
 The Liberty check against flat timing fails at SS on ``apb_irq``, the
 nearest register to its bound in release 1.2 too (1.94 ps). The path runs

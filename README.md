@@ -104,6 +104,10 @@ Closed:
 
 Open and known weaknesses:
 
+- release 1.3, the peak interrupts and counts as an ECO, went to GDS and
+  views but is not signed off: its sign-off is OPEN on the ECO's own
+  `nets_rerouted` goal, and one project check misses its bound (see
+  Release 1.3 below);
 - the main-chain paths keep about 10 ps of setup slack at SS after power
   recovery, by design of its 10 ps margin, and sign-off reads FF hold at
   +9.99 ps, 0.01 ps under the flow's own reading at its 10 ps margin; the
@@ -219,7 +223,8 @@ checks of the commits after it):
   list and the LEF; the ECO'd LEF keeps release 1.2's outline, 252 pins
   and M8 and M9 obstructions (`make check-eco-lef`, new), and its M7
   bands are open. The latency target first failed on the patched bench's
-  run names and passed alone once it read them;
+  run names; with them read, a second full `make checks-eco` at 864283f
+  gave 14 of 15;
 - sign-off's DRC passed on its default draw and on seeds 2 to 11, drawn
   one run each; the default draw and seeds 3 to 6, 8 and 10 covered 146 of
   the die's 216 windows between them (`runs/eco_14.rst`).
@@ -252,10 +257,10 @@ Open for release 1.3:
   over 24 sinks, 27 pay to clone, all cloned or listed), where judging every
   register fails three histogram registers, because the rules were set on
   the placed database;
-- CI passed 6 of 6 steps on a clean clone of ee5cddf with an empty HOME in
-  63 minutes, beside the ECO's repair and sign-off runs, over its 20-minute
-  aim; most of the excess was the patched bench's Verilator build on a
-  loaded machine.
+- CI passed 6 of 6 steps on a clean clone of 864283f with an empty HOME in
+  52 minutes (63 minutes at ee5cddf), each time beside ECO runs at 8
+  threads, over its 20-minute aim; most of the excess was the patched
+  bench's Verilator build on a loaded machine.
 
 ## Release 1.2
 
