@@ -62,8 +62,14 @@ The stage databases have these SHA-256 sums:
     cd514fed354737e8fb0cf4f53b0a31f113f86a00ffbf4c225397afd440fd739c final/final.v
     3659673b33bb3eee53c12db7be4533b03833849f3a85b9955f88ea9a32c380f0 final/final.gds
 
-No second run of the ECO was made from the same start, so byte-for-byte
-repetition of the ECO's stages is not shown by this run.
+A second run, ``make eco-final THREADS=8 ECO_BUILD=/var/cache/eco_repeat``
+on commit 864283f (07:17 to 08:51 UTC, same start database, scripts
+unchanged since e31703e), gave files equal byte for byte at every stage:
+``synth.v``, ``eco_gr.odb`` and the stage's five lists, the routed
+database after the same DRT-1231 restart, both repair rounds' databases,
+``eco_repair/eco.odb``, ``final.odb`` and ``final.v``. The repeat stopped
+before the GDS and views, which ``make eco-views`` writes from
+``final.odb``.
 
 Sign-off
 --------
@@ -256,3 +262,5 @@ Open
 - ``check-eco-liberty-flat`` fails on ``apb_irq`` (3.18 ps pessimistic).
 - ``signoff run --release`` was not run on the ECO, since the open goal
   bars it.
+- The repeat run did not write a GDS, so the GDS's repetition is not
+  shown.

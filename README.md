@@ -210,6 +210,9 @@ checks of the commits after it):
   exceptions, constrained, clocks, sdc, routing, bench, macros, coverage,
   rtl, power, ir, gatesim, drc and mutants passed; the one mutant that
   survives is release 1.2's APB hold register;
+- a second ECO run from the same start at 8 threads gave every stage's
+  database and the final netlist byte for byte equal (it stopped before
+  the GDS);
 - the ECO's goals `cells_moved`, `cells_added`, `cells_removed` and
   `power_mw` are met, and its 18 main figures are recorded in
   `runs/signoff.csv` under `cutter_cfr_eco`;
@@ -248,9 +251,8 @@ Open for release 1.3:
 - `scripts/drc_windows.py` cannot place one window a draw in seeds 2, 7, 9
   and 11 (a centre near x = 96.4 um, by the register files, off the grid by
   more than a quarter pitch), so those draws' windows are not listed;
-- no second ECO run was made from the same start, so byte-for-byte
-  repetition of the ECO is not shown; `signoff run --release` was not run
-  on the ECO, since the open goal bars it;
+- `signoff run --release` was not run on the ECO, since the open goal
+  bars it;
 - the ECO's fanout check judges only the registers that the ECO changes or
   adds; the start registers, which the ECO may not clone, are tabled with
   status `start`. On release 1.2's final database it passes (106 registers
