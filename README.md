@@ -181,7 +181,8 @@ Run eco_14 (the ECO scripts of commit e31703e, on release 1.2 rebuilt from
 synthesis, 2026-12-24) took the ECO to GDS and views. Its sign-off,
 `signoff run signoff/cutter_cfr_eco.toml`, ended in **SIGNOFF OPEN**: 28
 checks passed and one goal of the ECO's own, `nets_rerouted`, is open in
-`signoff/pending`. Release 1.3 is therefore not signed off. Its views
+`signoff/pending`. Release 1.3 is therefore not signed off; the tag
+`v1.3` marks the commit whose scripts and records give this state. Its views
 (`make eco-views`, in `build/peak_irq/views`) are the hand-off for a chip
 that needs the peak interrupts and counts; release 1.2 (below) stays the
 last signed-off hand-off, and the targets table above gives its figures.
