@@ -203,8 +203,9 @@ at the pin plus the latency above. The SDC views use a driving cell of
 
 In shift mode every port has 0 and 1000 ps against the clock of its chain or
 interface. The crossings between ``clk`` and ``apb_pclk`` are handshakes,
-bounded at one core cycle and free of hold checks, so the chip may run the
-two clocks from any sources.
+bounded at one core cycle and free of hold checks, so the two clocks may come
+from unrelated sources, within the ratio that the interface specification
+gives.
 
 Test
 ----
@@ -245,7 +246,8 @@ Resets
 ------
 
 Each clock domain has its own reset synchroniser, asserted at once and
-released after two clock edges. Datapath registers have no reset, and the
+released after two clock edges. Either reset takes full effect from a pulse of any
+width. Datapath registers have no reset, and the
 outputs are forced to zero with ``dac_valid`` low until every stage holds
 post-reset data.
 
@@ -263,7 +265,8 @@ post-reset data.
    * - ``apb_presetn`` alone
      - The core keeps running with its configuration. A transfer in flight
        may or may not take effect. ``apb_pready``, ``apb_pslverr`` and
-       ``apb_irq`` are low during the reset.
+       ``apb_irq`` behave during the reset as the interface specification
+       gives.
 
 The interface specification gives the cycle counts and the first transfer
 after each reset.

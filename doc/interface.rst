@@ -58,7 +58,8 @@ Ports
      - in
      -
      - south
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``, with a period of at least 12
+       ``clk`` periods (100 MHz against 1.2288 GHz)
    * - ``apb_presetn``
      - 1
      - in
@@ -171,6 +172,9 @@ Resets
        write completed so is then cleared by the reset with every other
        register. A transfer that starts while the APB side sees the core in
        reset ends with ``apb_pslverr`` and no effect.
+       Such a transfer takes three ``apb_pclk`` cycles when it starts while
+       the APB side sees the core in reset, and one waiting when ``rst_n``
+       falls ends by the fourth rising ``apb_pclk`` edge after the fall.
    * - ``rst_n`` rises
      - The APB side sees the core leave reset at the fourth ``apb_pclk``
        edge after the rise. A transfer whose setup phase is in the first or
@@ -182,8 +186,9 @@ Resets
    * - ``apb_presetn`` low, ``rst_n`` high
      - The core keeps running with its configuration. A transfer in flight
        when ``apb_presetn`` falls may or may not take effect, and the
-       master sees no completion for it. ``apb_pready`` and ``apb_pslverr``
-       are low and ``apb_irq`` is low during the reset.
+       master sees no completion for it. ``apb_irq`` is low during the
+       reset, and ``apb_pready`` and ``apb_pslverr`` are low from the first
+       rising ``apb_pclk`` edge in it.
    * - ``apb_presetn`` rises
      - The APB side leaves its reset at the second rising ``apb_pclk``
        edge after the rise. A transfer whose setup phase is in the first
@@ -194,9 +199,9 @@ Resets
 Register map
 ------------
 
-Registers are 32 bits wide at 0x000 to 0x0FF. Configuration writes take
-effect in the core cycle in which the request is seen. Bits not listed read
-as zero.
+Registers are 32 bits wide at 0x000 to 0x0FF. Addresses 0x100 to 0x3FF
+are unmapped register addresses. Configuration writes take effect in the
+core cycle in which the request is seen. Bits not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +392,8 @@ Where requests meet
      - It is ignored and sets ``STATUS.STROBE_ERR`` and ``IRQ_STATUS.STROBE_ERR``.
    * - A missing strobe in phase 0
      - The inputs are captured anyway and the same error bits are set.
+       In both cases ``STATUS.STROBE_ERR`` and ``IRQ_STATUS.STROBE_ERR`` are
+       set two cycles after the cycle of the wrong or missing strobe.
 
 Histogram unit
 --------------

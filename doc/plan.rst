@@ -263,14 +263,20 @@ cycle earlier. The first
 window of each kind starts with that kind's first valid sample after reset.
 Each later window starts with the sample after the last of the previous one.
 ``HIST_CTRL.ENABLE`` and ``WINDOW`` are read when a window's first sample is
-counted and hold for that window. A window with ``ENABLE`` clear counts
-nothing, and its bank still swaps at its end.
+counted and hold for that window. A window reads ``HIST_CTRL`` in the cycle
+in which its first path 0 sample reaches the histogram, 2 cycles after that
+sample enters the clipper (pre-clip) or is at the ports
+(post-interpolation). A write seen before that cycle applies to the
+window. A window with ``ENABLE`` clear counts nothing, and its bank still
+swaps at its end.
 
 Each histogram has two banks. One fills while the other is frozen and can be
 read over APB. At the end of each window the roles swap: the filled bank
 becomes frozen, the other bank is cleared in one cycle by a per-entry valid
 vector, and ``HIST_SEQ`` of that kind counts up with its interrupt cause set.
-Updates already in flight finish into the bank they started in, and APB
+``HIST_SEQ`` counts up 4 cycles after the window's last path 0 sample
+reaches the histogram, and the cause in ``IRQ_STATUS`` is set one cycle
+later. Updates already in flight finish into the bank they started in, and APB
 reads of a newly frozen bank wait until they have drained. An entry that has
 not been written since its bank was cleared reads as zero. After reset both
 banks read as zero, and bank 0 fills first.
