@@ -9,9 +9,37 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift enable on, and the reset synchronisers bypassed so that rst_n and
-# apb_presetn reach the flops straight from their pins.
-set_case_analysis 1 [get_ports scan_en]
+# Shift enable on at every scan flop and gate that scan_en reaches through its
+# buffers, and the reset synchronisers bypassed so that rst_n and apb_presetn
+# reach the flops straight from their pins.
+# The clock gates' test enables are left free. OpenSTA passes no rising edge
+# through an ICG whose test enable is held at 1, which would leave the gated
+# registers, the register files and the scan links into and out of them
+# unclocked. With the pin free the gate passes the clock whatever its enable
+# holds, as it does with scan_en high, and the pin takes scan_en's budget.
+set scan_enable_loads {}
+set clock_gate_test_pins {}
+set nets [get_nets scan_en]
+while {[llength $nets]} {
+  set next_nets {}
+  foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set kind [get_property $cell ref_name]
+    if {[string match ICG* $kind]} {
+      lappend clock_gate_test_pins $pin
+    } elseif {[regexp {^(BUF|HB)} $kind]} {
+      lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend scan_enable_loads $pin
+    }
+  }
+  set nets $next_nets
+}
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gate_test_pins] != [llength $clock_gates]} {
+  error "scan_en reaches [llength $clock_gate_test_pins] of the [llength $clock_gates] clock gates"
+}
+set_case_analysis 1 $scan_enable_loads
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -45,6 +73,8 @@ set_input_delay {*}$apb_edge -max 1000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_edge -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_edge -max 1000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # The tester holds or ignores them while it shifts. Each takes the scan ports'

@@ -202,10 +202,16 @@ at the pin plus the latency above. The SDC views use a driving cell of
      -
 
 In shift mode every port has 0 and 1000 ps against the clock of its chain or
-interface. The crossings between ``clk`` and ``apb_pclk`` are handshakes,
-bounded at one core cycle and free of hold checks, so the two clocks may come
-from unrelated sources, within the ratio that the interface specification
-gives.
+interface, ``scan_en`` included. The shift-mode constraints hold ``scan_en``
+at 1 at the scan flops and the gates that it reaches through its buffers,
+and leave the test enables of the clock gates free, because OpenSTA passes no
+rising edge through an ``ICG`` whose test enable is held at 1. A chip that
+times the block flat in shift needs the same, or the registers behind the
+gates go untimed.
+
+The crossings between ``clk`` and ``apb_pclk`` are handshakes, bounded at one
+core cycle and free of hold checks, so the two clocks may come from unrelated
+sources, within the ratio that the interface specification gives.
 
 Test
 ----

@@ -1028,15 +1028,20 @@ The gate's enable is launched by ``port_ren`` or ``port_wen`` at the flops'
 arrival and passes one OR gate into the gate's latch, which closes at the
 gate's own rising edge about 65 ps earlier (20 ps at the file's pins plus
 the gate's delay). At SS that leaves about 814 - 25 - 65 - 71 - 30 ps, or
-about 620 ps less the latch's setup, so the enable is far from critical. It is timed as a clock-gating check in both
-modes at SS and FF, by the flow and by sign-off. In shift mode
-``scan_en`` holds the test enable high, and OpenSTA then passes no edge
-through an ``ICG`` cell. The flow leaves ``scan_en`` free, so it times the
-files' pins and the enables through the gates in either state. Sign-off
-holds ``scan_en`` at 1 in shift and fails on any unclocked or unconstrained
-endpoint, and its shift-mode result stands for the gated pins there. During ``rst_n`` the enables are low from
-the first edge in reset, so the files see no edges until the first read or
-update after it.
+about 620 ps less the latch's setup, so the enable is far from critical.
+It is timed as a clock-gating check in both modes at SS and FF, by the flow
+and by sign-off. OpenSTA passes no rising
+edge through an ``ICG`` cell whose test enable is held at 1. The shift-mode
+constraints therefore hold ``scan_en`` at 1 only at the scan flops and the
+gates that it reaches through its buffers, and leave the test enables of the
+20 clock gates free, with the 0 and 1000 ps of a shift-mode input. Shift
+mode then times the registers and register files behind every gate, the scan
+links into and out of them and the gates' enables, like every other
+register. The flow leaves ``scan_en`` free, so it times the same pins with
+the gates in either state.
+
+During ``rst_n`` the enables are low from the first edge in reset, so the
+files see no edges until the first read or update after it.
 
 We measured the arrival at every register clock pin on route_09's routed
 database with the flow's extraction, one corner per session, taking each

@@ -2,7 +2,7 @@
 # Each check-NAME runs one script, and each check-NAME-bad passes only when
 # that script refuses its bad input for the expected reason.
 CHECKS_OUT := build/checks
-CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views liberty-flat fanout hist-gating
+CHECK_NAMES := scan reset-x physical stage-slack threshold latency-gates views liberty-flat fanout hist-gating shift-clocks
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
 
@@ -114,6 +114,17 @@ check-hist-gating:
 check-hist-gating-bad:
 	@BUILD=$(CURDIR)/$(CHECKS_OUT)/hist_gating_bad tb/unit/histograms/run.sh --bad
 
+# SHIFT-MODE CLOCKS
+# The shift constraints in plain OpenSTA clock every register, the gated ones
+# included. The bad cases hold scan_en at the gates' test enables too, and
+# cut one gate's test enable off scan_en.
+check-shift-clocks:
+	@OUT=$(CHECKS_OUT)/shift_clocks scripts/check_shift_clocks.sh
+
+check-shift-clocks-bad:
+	$(call expect_refusal,OUT=$(CHECKS_OUT)/shift_clocks_bad EXTRA_SDC=tests/cases/checks_shift_clocks/gates_held.sdc scripts/check_shift_clocks.sh,shift clocks with the gates held,$(CHECKS_OUT)/shift_clocks_bad/check.log,^FAIL shift clocks: [1-9][0-9]* register clock pins without a clock arrival)
+	$(call expect_refusal,OUT=$(CHECKS_OUT)/shift_clocks_cut CUT_GATE_TEST_PIN=1 scripts/check_shift_clocks.sh,shift clocks with a gate cut off scan_en,$(CHECKS_OUT)/shift_clocks_cut/check.log,scan_en reaches 19 of the 20 clock gates)
+
 # RELEASE 1.3 ECO
 # The same checks on the ECO's final netlist, database, views and sign-off
 # report, and on its patched sources. The bad cases test the scripts rather
@@ -214,6 +225,10 @@ check-eco-lef:
 check-eco-lef-bad:
 	@python3 scripts/views_bad_case.py $(ECO_CHECK_VIEWS) tests/cases/checks_views/edits.txt $(ECO_CHECKS_OUT)/lef_bad/views
 	$(call expect_refusal,python3 scripts/lef_match.py $(VIEWS)/cutter_cfr.lef $(ECO_CHECKS_OUT)/lef_bad/views/cutter_cfr.lef,lef match moved pin,$(ECO_CHECKS_OUT)/lef_bad/check.log,^FAIL lef match: pin dac_valid differs)
+
+check-eco-shift-clocks:
+	@OUT=$(ECO_CHECKS_OUT)/shift_clocks CHECK_DB=$(ECO_CHECK_FINAL)/final.odb CHECK_SPEF=$(ECO_CHECK_FINAL)/final.spef \
+	  scripts/check_shift_clocks.sh
 
 check-eco-hist-gating:
 	@BUILD=$(CURDIR)/$(ECO_CHECKS_OUT)/hist_gating RTL=$(ECO_CHECK_SRC)/rtl tb/unit/histograms/run.sh

@@ -34,10 +34,10 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
-  # OpenSTA passes no edge through a clock gate whose test enable is held
-  # at 1, so in shift the gated flops have no arrival
   set arrival [get_property $pin arrival_max_rise]
-  if {abs($arrival) > 1e6} continue
+  if {abs($arrival) > 1e6} {
+    error "[get_full_name $pin]: no clock arrival in $mode"
+  }
   set total [expr {$total + $arrival}]
   incr count
 }
