@@ -335,9 +335,11 @@ repository that covers it. Bench runs are named by their plusargs in
        timed in shift.
      - minor
      - Text states what each timer does. The flow leaves ``scan_en`` free
-       and times the gated pins. Sign-off holds it at 1 in shift and fails
-       on any unclocked or unconstrained endpoint.
-     - Sign-off clocks, constrained and slack in shift (runs/route_14.rst).
+       and times the gated pins. The shift-mode constraints hold
+       ``scan_en`` at 1 at its loads but the gates' test enables, so shift
+       mode times the gated pins in OpenSTA as well.
+     - ``make check-shift-clocks``; sign-off clocks, constrained and slack
+       in shift.
    * - G7
      - The specification did not say when ``clear_soon`` is set. Read as
        set from a count one short of the last sample, it rises a cycle after
