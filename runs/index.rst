@@ -221,6 +221,16 @@ and placed cells with utilisation for the routed ones.
      - 0
      - 57,586, 52.92% at the floorplan
      - ``route_15.rst``
+   * - route_16
+     - 73ae06d
+     - release 1.2 rebuilt byte for byte on a new machine and signed off again with shift constraints that clock the gated registers in OpenSTA (SIGNOFF PASS, 35,800 timed endpoints)
+     - +10.1
+     - 0
+     - +9.99
+     - 0
+     - 0
+     - 57,586, 52.92% at the floorplan
+     - ``route_16.rst``
    * - eco_01
      - 672f001 (scripts uncommitted)
      - release 1.3 ECO trial: cone copy routed clean; flow's extraction -49.1 ps at HB2 from scan links on start registers

@@ -21,14 +21,18 @@ notes for chip integration are in `doc/integration.rst`.
 The figures come from the release 1.2 run route_15: one uninterrupted `make
 signoff THREADS=8` from a clean checkout of commit e7e28cc on an empty
 build folder, signed off in full by `signoff run` in both modes at SS, TT
-and FF, then `signoff run --release` on the same build. `runs/index.rst`
-lists every run with its commit.
+and FF, then `signoff run --release` on the same build. Run route_16
+rebuilt the same database byte for byte on 2026-12-24 and signed it off
+again with the shift-mode constraints of commit 73ae06d, which clock the
+registers behind the clock gates in OpenSTA too: SIGNOFF PASS with every
+figure equal but the timed endpoints (35,800 against 35,780, the gates'
+test-enable checks). `runs/index.rst` lists every run with its commit.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | Core clock 1.2288 GHz at SS, 0.63 V, 100 C, OCV 5%, 25 ps setup uncertainty | setup slack +10.1 ps, TNS 0 | route_15, sign-off |
 | Hold at FF (and SS, TT), 8 ps uncertainty | +9.99 ps at FF, +15.5 ps at TT, +24.2 ps at SS | route_15, sign-off |
-| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes | route_15, sign-off |
+| APB clock 100 MHz asynchronous, scan shift 200 MHz | all setup, hold, recovery and removal checks pass in both modes; shift mode times every register, the 936 clock pins behind the 20 clock gates included (worst +3.006 ns setup at SS, +9.99 ps hold at FF) | route_16, sign-off, `make check-shift-clocks` |
 | Port budgets 325 ps in, 405 ps out, 4.5 ns on APB | met; `clk` port registers within 14.5 ps and `apb_pclk` ones within 2.6 ps of the mean clock arrival at SS | route_15, sign-off |
 | Latency: group delay plus at most 40 cycles, equal on both paths and every run | G + 22 on both paths, spread 0 (77 cycles at 47 taps), on RTL and on both netlists | route_15, sign-off bench and gatesim, `make check-latency-gates` |
 | Throughput: one complex sample per path per cycle | 1.0 | route_15, sign-off bench, workload run |
@@ -59,11 +63,12 @@ The histogram run is sign-off's power and drop with `-D
 power_run=test=histogram`, timed on route_14's database, which route_15
 repeats byte for byte at every stage.
 
-Both sign-off runs of route_15 ended **SIGNOFF PASS** (29 checks passed,
+Both sign-off runs of route_15, and route_16's, ended **SIGNOFF PASS** (29 checks passed,
 the locked limits, the outline and power goals and the record of
 `runs/signoff.csv` among them; not applicable: frozen, antenna, rebuilt,
-levels, faults). The project's own checks passed, 20 of 20, each also seen
-to fail on its bad case. The pending list `signoff/pending` is empty:
+levels, faults). The project's own checks passed, 20 of 20 in route_15 and
+22 of 22 in route_16 (`make checks` at 5669a7d, with `check-shift-clocks`
+and its bad cases), each also seen to fail on its bad case. The pending list `signoff/pending` is empty:
 cutter_cfr is signed off at its targets within the frozen outline.
 
 Power recovery moved 42,407 logic cells to RVT and leaves every recovered
@@ -99,6 +104,9 @@ Closed:
 - the project's own checks (`scripts/`, `make checks`), each seen to fail on
   its bad case, and the power breakdown by unit and kind (`make
   power-breakdown`);
+- shift-mode constraints that clock the registers behind the clock gates in
+  plain OpenSTA as well as in sign-off, held by `make check-shift-clocks`
+  (`runs/route_16.rst`);
 - RTL freeze and the frozen outline;
 - release 1.0, release 1.1 and release 1.2.
 
@@ -117,6 +125,11 @@ Open and known weaknesses:
   draws and release 1.2 its default draw; `runs/eco_13.rst` lists the
   default draw's windows (`scripts/drc_windows.py`), and no record says
   which windows release 1.1's draws covered;
+- the shift-mode constraints find `scan_en`'s loads through its buffers
+  only: a clock gate reached through other logic stops them with an error,
+  and a load behind an inverter would be held at the wrong value (this
+  netlist has none; the held loads are the scan flops and the register
+  files' enable gates);
 - the rsqrt's ``clp_s5`` stays light by one adder level before and after
   recovery, and the reorder's output stage likewise; a level (about 90 ps)
   is worth more than the 60 ps window, so the cuts cannot even them;
@@ -383,7 +396,12 @@ flat timing of the routed netlist in a top of 212 registers
 high-fanout registers of the placed design (`check-fanout`), and the unit
 bench of the gated register-file clocks under Verilator and Icarus
 (`check-hist-gating`, whose bad cases are a gate enabled one cycle late and
-a gate always enabled). Sign-off's
+a gate always enabled), and the shift-mode constraints read in plain
+OpenSTA on the routed block (`check-shift-clocks`: every register clock pin
+clocked and no endpoint unconstrained, the view that the chip reads;
+sign-off clocks the gated registers by itself, so its own shift result does
+not show the difference; the bad cases hold the gates' test enables as well
+and cut one gate off `scan_en`). Sign-off's
 gatesim already runs both latency runs on the synthesized and on the final
 netlist, so that check reads gatesim's result from the sign-off report
 rather than simulating a second time.
