@@ -351,3 +351,13 @@ and placed cells with utilisation for the routed ones.
      - 0
      - +920 (+41 repair), -240
      - ``eco_14.rst``
+   * - eco_15
+     - 9d9c0e6 (ECO scripts of e31703e)
+     - eco_14 rebuilt byte for byte on route_16's database and signed off with the new shift constraints: OPEN on nets_rerouted alone, 29 checks passed, shift mode clocks every register
+     - +10.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - +920 (+41 repair), -240
+     - ``route_16.rst``

@@ -107,3 +107,49 @@ setup and hold checks.
 The shift SDC view (``build/views/cutter_cfr_shift.sdc``) now holds 8,584
 pins of ``scan_en``'s tree at 1 by name, where it held the port before.
 Sign-off's DRC ran its default draw only, as in route_15.
+
+``make macro-clocks THREADS=8`` now counts 8,481 flops on ``clk`` in both
+modes at SS and FF (mean late arrival 299.8 ps at SS, 185.1 ps at FF), the
+gated flops included in shift as in the functional mode.
+
+Release 1.3 ECO on it (eco_15)
+------------------------------
+
+The same ``make`` command carried on into the ECO, 21:27 to 23:26 UTC, with
+the ECO scripts of e31703e. Every stage equalled eco_14's byte for byte:
+``synth.v`` 1c7779d2..., ``eco_gr.odb`` 9af12083..., ``eco_route/eco.odb``
+29db86b8... (after the same DRT-1231 restart), ``eco_repair/eco.odb``
+8fb2c9ef..., ``final.odb`` 3dcba465... and ``final.v`` cd514fed...; the GDS
+differs from eco_14's (8e6925f1... against 3659673b...), as a newly
+written stream does.
+
+``signoff run signoff/cutter_cfr_eco.toml -j 6`` at 9d9c0e6 (constraints
+as at 73ae06d) ended in **SIGNOFF OPEN** on the one goal that
+``signoff/pending`` already lists, ``nets_rerouted`` 2,130 against 1,550:
+29 checks passed, ``record`` 20 of 20 among them. Setup +0.010098 ns at
+SS and hold +0.010001 ns at FF as in eco_14; in shift, setup +3.0184 ns at
+SS and hold +0.010001 ns at FF, with no register clock pin unclocked and no
+endpoint unconstrained; power 47.069 mW; 35,953 timed endpoints against
+35,933, the 20 test-enable checks again.
+
+``make checks-eco THREADS=8`` at 9d9c0e6 passed 15 of 16 targets. The one
+miss is the listed one, ``check-eco-liberty-flat`` (``apb_irq`` 3.18 ps
+pessimistic against the 2.5 ps bound, as in eco_14)::
+
+    PASS scan shift: 1705 shifts, 35902 compares, no mismatch
+    PASS stage slack: 22 stages within 30.9 ps of the worst, 10.1 ps, at most 60 ps allowed
+    PASS shift clocks: 8620 register clock pins clocked through 20 clock gates, no unconstrained endpoint in shift
+    FAIL liberty flat ss setup: capture_apb_irq (apb_irq) setup slack model 9583.81 flat 9586.99, pessimistic by 3.18 ps, bound 2.50 ps
+    checks-eco: 15 passed, 1 failed
+
+Not run: sign-off's DRC seeds beyond the default draw, ``signoff run
+--release`` (the ECO's open goal bars it for release 1.3, and release 1.2's
+release run is route_15's), and the histogram power run.
+
+A slip on the way: a ``make macro-clocks THREADS=2`` restamped the flow's
+stages with the other thread count and rebuilt floorplan to detailed
+placement before it was stopped in the tree stage. ``make detail_place
+THREADS=8`` gave back the original placed database (eb2d9c52...), the
+tree stage's input stamp was written back by hand with its original content
+so that the tree is not redone, and the routed database and everything
+signed off had not been touched.

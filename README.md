@@ -199,8 +199,13 @@ checks passed and one goal of the ECO's own, `nets_rerouted`, is open in
 (`make eco-views`, in `build/peak_irq/views`) are the hand-off for a chip
 that needs the peak interrupts and counts; release 1.2 (below) stays the
 last signed-off hand-off, and the targets table above gives its figures.
-The ECO's runs are in `runs/eco_01.rst`, `runs/eco_06.rst`,
-`runs/eco_13.rst` and `runs/eco_14.rst`.
+Run eco_15 rebuilt the ECO byte for byte (through `final.odb` and
+`final.v`) on route_16's database and signed it off with the shift-mode
+constraints of 73ae06d: SIGNOFF OPEN on the same goal alone, 29 checks
+passed, every figure as in eco_14 but 35,953 timed endpoints (35,933), and
+shift mode clocks every register (setup +3.018 ns at SS, hold +10.0 ps at
+FF). The ECO's runs are in `runs/eco_01.rst`, `runs/eco_06.rst`,
+`runs/eco_13.rst`, `runs/eco_14.rst` and `runs/route_16.rst`.
 
 | Figure (sign-off unless named) | Release 1.2 (rebuilt) | Release 1.3 (eco_14) |
 |---|---|---|
@@ -241,7 +246,9 @@ checks of the commits after it):
   and M8 and M9 obstructions (`make check-eco-lef`, new), and its M7
   bands are open. The latency target first failed on the patched bench's
   run names; with them read, a second full `make checks-eco` at 864283f
-  gave 14 of 15;
+  gave 14 of 15. In eco_15 (`make checks-eco` at 9d9c0e6) it passes 15 of
+  16 targets, `check-eco-shift-clocks` (8,620 register clock pins clocked
+  in shift through the 20 gates) among them, with the same one miss;
 - sign-off's DRC passed on its default draw and on seeds 2 to 11, drawn
   one run each; the default draw and seeds 3 to 6, 8 and 10 covered 146 of
   the die's 216 windows between them (`runs/eco_14.rst`).
