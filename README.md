@@ -68,8 +68,9 @@ the locked limits, the outline and power goals and the record of
 `runs/signoff.csv` among them; not applicable: frozen, antenna, rebuilt,
 levels, faults). The project's own checks passed, 20 of 20 in route_15 and
 22 of 22 in route_16 (`make checks` at 5669a7d, with `check-shift-clocks`
-and its bad cases), each also seen to fail on its bad case. The pending list `signoff/pending` is empty:
-cutter_cfr is signed off at its targets within the frozen outline.
+and its bad cases), each also seen to fail on its bad case. `signoff/pending` holds no row of cutter_cfr
+(its two rows are release 1.3's): cutter_cfr is signed off at its targets
+within the frozen outline.
 
 Power recovery moved 42,407 logic cells to RVT and leaves every recovered
 path about 10 ps above sign-off's limit in setup and at the hold margin
@@ -280,9 +281,9 @@ Open for release 1.3:
   over 24 sinks, 27 pay to clone, all cloned or listed), where judging every
   register fails three histogram registers, because the rules were set on
   the placed database;
-- CI passed 6 of 6 steps on a clean clone of 864283f with an empty HOME in
-  52 minutes (63 minutes at ee5cddf), each time beside ECO runs at 8
-  threads, over its 20-minute aim; most of the excess was the patched
+- CI passed 6 of 6 steps on a clean clone of 5669a7d with an empty HOME in
+  50 minutes (52 at 864283f, 63 at ee5cddf), each time beside flow or ECO
+  runs at 8 threads, over its 20-minute aim; most of the excess was the patched
   bench's Verilator build on a loaded machine.
 
 ## Release 1.2
