@@ -142,6 +142,9 @@ pessimistic against the 2.5 ps bound, as in eco_14)::
     FAIL liberty flat ss setup: capture_apb_irq (apb_irq) setup slack model 9583.81 flat 9586.99, pessimistic by 3.18 ps, bound 2.50 ps
     checks-eco: 15 passed, 1 failed
 
+``make eco-bench-bad`` then refused its bad case as before ("wrapping count
+refused by peak_saturate").
+
 Not run: sign-off's DRC seeds beyond the default draw, ``signoff run
 --release`` (the ECO's open goal bars it for release 1.3, and release 1.2's
 release run is route_15's), and the histogram power run.
